@@ -20,7 +20,7 @@ package l15_pkg;
   localparam int IQ_DEPTH         = 4;
   localparam int RQ_DEPTH         = 6;
   localparam int REPLAY_DEPTH     = 4;
-  localparam int ARQ_DEPTH        = 2;
+  localparam int ARQ_DEPTH        = 4;
   localparam int RSP_CREDITS      = 8;
   localparam int FILL_QUEUE_DEPTH = 6;
   localparam int STARVE_LIMIT     = 4;

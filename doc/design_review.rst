@@ -1,0 +1,206 @@
+=============
+Design review
+=============
+
+.. sectnum::
+
+Findings on the plan
+====================
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it: ordinary operation, limits and mode changes, and
+budgets. The findings are listed below with the fix that the specification now
+carries and the bench run or flow run that covers each. Bench runs are named by
+their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - A core reading the four chunks of an absent line took one miss entry and
+       replayed the other three. A 256-byte read did this in every bank, filled
+       the replay queues and closed the banks for an L2 round trip.
+     - serious
+     - A target field for each core and chunk, 32 per entry, so these reads
+       merge. Replay is left for a full table or a repeated chunk under another
+       tag.
+     - ``merge``, with the other cores still hitting the same bank and
+       ``MERGE_COUNT`` rising by 3 a line
+   * - R2
+     - One fill register held each line until its target list came back, about
+       6 cycles, so one fill every 6 cycles went through instead of one every 2.
+     - serious
+     - A fill queue sized from the round trip, later enlarged by S1.
+     - ``workload``, ``fills_per_cycle`` of at least 0.5 with L2 returning a
+       beat every cycle
+   * - R3
+     - A stop decided inside the bank acted two cycles late across the
+       registered boundary, so granted requests and responses had nowhere to
+       wait. A request could reach the lookup with no replay slot while a fill
+       waited behind it, and the bank deadlocked.
+     - serious
+     - Credits in both directions (request credits for the bank input queue,
+       response credits for the top's response queue) and a replay slot
+       reserved before a request enters B1.
+     - ``random`` with every entry busy, the replay queue full and every core on
+       one bank, each accepted request answered once. The cycle-level model
+       checks deadlock freedom at the smallest queue sizes.
+   * - R4
+     - The latency count left out the spine registers on both sides of the
+       bank. A hit took 8 cycles, not 6, and the 2 spare cycles did not exist.
+     - serious
+     - No spine register on the hit path, and the specification lists every
+       register of a hit (specification, Hit pipeline).
+     - ``latency``, ``hit_latency_cycles`` held to 8
+   * - R5
+     - With the fill SRAMs at the centre of the spine, about 1,064 horizontal
+       tracks on M2, M4 and M6 were left at the cut that every east-west top
+       signal must cross, fewer than the wires that cross it.
+     - serious
+     - Both fill SRAMs at the east end, facing the fill and AXI logic between
+       them.
+     - global route of the top with no overflow, track count at each spine cut
+       in the floorplan record
+   * - R6
+     - With each bump modelled as one point, the top's IR-drop share could not
+       hold. SRAM current alone is about 1.3 W/mm2 over a bank, which gives
+       about 2.2% with point sources 50 um apart.
+     - serious
+     - Each bump modelled as the strap points under a 16 um pad, and the 3%
+       split as 0.6% in the partition and 2.4% at the top.
+     - sign-off ir at both levels and the project's IR sum report
+   * - R7
+     - A miss after an invalidate could merge into an entry opened before it and
+       return the old data. A fill in B1 in the invalidate cycle could also set
+       a valid bit while the clear ran.
+     - serious
+     - The invalidate closes every open entry, which then takes no merges and
+       installs nothing. The clear wins over a valid bit set in the same cycle,
+       and B1 reads the closed bit.
+     - ``invalidate``, with L2 data changed under an open miss and read again
+       from another core, and a fill in B1 in the invalidate cycle. The model's
+       counterexample is replayed as a directed case.
+   * - R8
+     - Enabling the cache again could put one line in two ways, when an entry
+       allocated while disabled installed its line beside the copy still valid.
+     - serious
+     - Entries allocated while disabled are no-allocate, and clearing the
+       enable makes every open entry no-allocate.
+     - ``invalidate``, which disables the cache, misses on a resident line,
+       enables it and reads the line repeatedly
+   * - R9
+     - A core reset during an APB transfer cleared the handshake's core side on
+       a ``clk`` edge unrelated to ``pclk``. The transfer could complete during
+       the reset, be performed twice, or return a mix of old and cleared read
+       data.
+     - serious
+     - The core side of the handshake is reset by ``presetn`` synchronized into
+       ``clk``. A core reset only holds back the acknowledge, so each transfer
+       is performed once.
+     - ``reset_core``, a core reset of minimum length in every ``clk`` cycle of
+       an APB read and of an APB write
+   * - R10
+     - Two fills to one set in consecutive cycles could evict a line that the
+       first had just pinned, because only hit pins reached the victim choice.
+     - minor
+     - Every pin update in B2, by hits and by fill targets, is forwarded to a
+       fill in B1 to the same set.
+     - ``pins``, three ways pinned and two fills to the set back to back. The
+       cycle-level model checks that a pinned line is never evicted.
+   * - R11
+     - Handshake outputs kept their values for several cycles after the reset
+       pin fell, because the synchronized reset arrives late.
+     - minor
+     - Every handshake output is gated by the asynchronously asserted local
+       reset.
+     - ``reset_core``, ``reset_apb`` and ``reset_both`` check ready, ARVALID,
+       RREADY and PREADY low from the cycle of assertion
+   * - R12
+     - The insertion split was wrong, because the partition tree needs about
+       250 ps and the top trunk about 300 ps.
+     - minor
+     - 300 ps top trunk, 260 ps partition and 35 ps reserve. The trunk is on M6
+       and M7 with a double-width rule, and the top is balanced on the routed
+       partition's timing view.
+     - project insertion and skew report, from the corner pin and flat across
+       both levels
+   * - R13
+     - The longest spine crossing was taken as 300 um, while bank 0 to core 7
+       is about 480 um.
+     - minor
+     - The partition pin budgets are derived from 480 um.
+     - flat timing across the hierarchy on that path
+   * - R14
+     - An APB access waits for as long as the cluster's core domain is held in
+       reset, which stalls the APB bus.
+     - minor
+     - None. No port may accept a transfer while the logic behind it is in
+       reset, so the access waits instead of ending in an error. The
+       integration notes say so.
+     - ``reset_core``, an APB read started during a long core reset, with
+       PREADY low until the reset ends and one access after it
+   * - R15
+     - Stitching by location could end a chain on the first stage of a
+       synchronizer, which the crossing check rejects.
+     - minor
+     - Synchronizer flops stay off the chains.
+     - chain check in the flow, which rejects a synchronizer flop in a chain,
+       and sign-off crossings in both modes
+
+Second review
+=============
+
+The plan with these fixes was checked a second time. The four cases below held
+for it and are settled in the specification as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - Fill delivery fell below one line every 2 cycles when cores waited on
+       several chunks, because each line also held its queue entry for its
+       delivery cycles.
+     - serious
+     - Deliveries of different lines overlap on disjoint ports, and the fill
+       queue holds 6 lines (``FILL_QUEUE_DEPTH``), the round trip plus 4
+       delivery cycles at one line every 2 cycles.
+     - ``workload`` with cores waiting on several chunks, ``fills_per_cycle``
+       of at least 0.5
+   * - S2
+     - Fill delivery always wins its ports, so a stream of fills could starve a
+       hit, fill its bank's response queue and stop that bank for every core.
+     - serious
+     - A hit that lost its port to fill delivery ``STARVE_LIMIT`` (4) cycles in
+       a row claims the port, and no line starts delivery to it until the hit
+       is sent.
+     - ``starve``
+   * - S3
+     - The port delays had no stated clock reference, although the insertion
+       at the port registers is about 560 ps, so the port budgets could be off
+       by most of a period.
+     - serious
+     - Port delays are referenced to the mean clock arrival at the port
+       registers, a virtual clock with their latency. The integration
+       requirements give that latency and its tolerance to the cores and L2.
+     - sign-off port budgets and skew at the port registers, and the project
+       insertion and skew report
+   * - S4
+     - The response credits of a port after reset were undefined, so a core
+       could be sent a response with no entry free.
+     - serious
+     - Each port loads 8 credits at reset (``RSP_CREDITS``). Each core has 8
+       response entries and pulses credit only when it frees one.
+     - ``reset_core`` and ``random``, whose bench cores hold 8 entries and
+       flag a response that finds none free

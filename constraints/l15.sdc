@@ -1,0 +1,131 @@
+# ============================================================================
+# l15.sdc
+# Top-level constraints, modes func and shift
+# ============================================================================
+
+# Times in ps and loads in fF, the units of the ASAP7 libraries.
+
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    error "l15.sdc: no mode $mode"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period [dict get {func 909   shift 10000} $mode]
+set apb_period  [dict get {func 10000 shift 10000} $mode]
+
+create_clock -name clk  -period $core_period [get_ports clk]
+create_clock -name pclk -period $apb_period  [get_ports pclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+    # Shift holds the scan enable high, so every flop takes its scan input
+    # and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+    # Test mode passes the reset pins around their synchronizers, so the
+    # resets can be driven from the tester during shift.
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Functional operation holds test mode low, so the resets come through
+    # their synchronizers and the bypass adds no path across the clocks.
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The fill SRAMs have a typical view only, so their arcs carry 10%.
+set srams [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late  -cell_delay 1.10 $srams
+
+# ----------------------------------------------------------------------------
+# Boundary
+# ----------------------------------------------------------------------------
+
+set_load 3 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_side [at_mean_arrival clk]
+set apb_side  [at_mean_arrival pclk]
+
+set clk_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend clk_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+
+set core_inputs  [get_ports -filter "direction == input"  {core* draw_done*}]
+set core_outputs [get_ports -filter "direction == output" core*]
+set axi_inputs   [get_ports -filter "direction == input"  axi_*]
+set axi_outputs  [get_ports -filter "direction == output" axi_*]
+set apb_inputs   [get_ports {paddr* psel penable pwrite pwdata*}]
+set apb_outputs  [get_ports {prdata* pready pslverr}]
+set test_inputs  [get_ports -filter "direction == input"  [concat scan_en test_mode $clk_chains]]
+set test_outputs [get_ports -filter "direction == output" $clk_chains]
+set apb_chain_in  [get_ports {scan_in[20]}]
+set apb_chain_out [get_ports {scan_out[20]}]
+
+# Shift times every port at 4 ns. In func the test pins carry no data, so
+# those on clk are held to one cycle from the pin and the pclk chain shares
+# the APB budget.
+lassign [dict get {func {360 480 4000 0} shift {4000 4000 4000 4000}} $mode] core_budget axi_budget apb_budget test_budget
+
+set_input_delay  {*}$core_side -max $core_budget $core_inputs
+set_input_delay  {*}$core_side -min 0            $core_inputs
+set_output_delay {*}$core_side -max $core_budget $core_outputs
+set_output_delay {*}$core_side -min 0            $core_outputs
+set_input_delay  {*}$core_side -max $axi_budget  $axi_inputs
+set_input_delay  {*}$core_side -min 0            $axi_inputs
+set_output_delay {*}$core_side -max $axi_budget  $axi_outputs
+set_output_delay {*}$core_side -min 0            $axi_outputs
+set_input_delay  {*}$core_side -max $test_budget $test_inputs
+set_input_delay  {*}$core_side -min 0            $test_inputs
+set_output_delay {*}$core_side -max $test_budget $test_outputs
+set_output_delay {*}$core_side -min 0            $test_outputs
+
+set_input_delay  {*}$apb_side  -max $apb_budget  $apb_inputs
+set_input_delay  {*}$apb_side  -min 0            $apb_inputs
+set_output_delay {*}$apb_side  -max $apb_budget  $apb_outputs
+set_output_delay {*}$apb_side  -min 0            $apb_outputs
+set_input_delay  {*}$apb_side  -max $apb_budget  $apb_chain_in
+set_input_delay  {*}$apb_side  -min 0            $apb_chain_in
+set_output_delay {*}$apb_side  -max $apb_budget  $apb_chain_out
+set_output_delay {*}$apb_side  -min 0            $apb_chain_out
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous resets
+# ----------------------------------------------------------------------------
+
+# clk and pclk meet only in the APB handshake and its synchronizers, which
+# take any arrival; the bound of one core period keeps those wires short, and
+# hold has no meaning between unrelated clocks.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# The reset pins are asserted asynchronously and released through the
+# synchronizers, so they keep only a bound on their wire delay to the
+# registers. Their assertion also gates the handshake outputs directly, a
+# path that the outputs' own budgets cannot time.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
+set_false_path -hold -from [get_ports {rst_n presetn}]

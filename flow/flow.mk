@@ -1,0 +1,143 @@
+# ============================================================================
+# flow.mk
+# Stage rules of the bank partition and the top
+# ============================================================================
+
+# Run from the project root: make -f flow/flow.mk TARGET. Each stage is
+# redone when the content of its inputs changes; the stamps under
+# build/LEVEL/stamps hold the input hashes, since the checkout's dates are new
+# in every session.
+
+THREADS ?= 4
+BUILD   := build
+
+include tools/flow.mk
+
+.PHONY: FORCE kit
+FORCE:
+
+RTL          := $(sort $(wildcard rtl/*.sv))
+KIT          := $(BUILD)/kit/kit.tcl
+COMMON       := $(KIT) flow/scripts/open.tcl flow/common/layer_rc.tcl flow/common/margins.tcl
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# hash_inputs: FILES, previous stamp; rewrites $@ only when the hash changes.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's,  *, ,'; $(if $(2),cat $(2);) echo "tools $(TOOL_VERSIONS) threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run_stage: LEVEL, log name, command; the log keeps the tool's output.
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	if ! ( $(3) ) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	    tail -25 $(BUILD)/$(1)/logs/$(2).log; echo "[$(1)] $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "[$(1)] $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# ----------------------------------------------------------------------------
+# Kit restrictions
+# ----------------------------------------------------------------------------
+
+$(BUILD)/kit/stamps/kit.inputs: FORCE
+	$(call hash_inputs,flow/setup/kit.tcl $(sort $(wildcard $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/lib/NLDM/*)))
+
+$(KIT): $(BUILD)/kit/stamps/kit.inputs
+	tclsh flow/setup/kit.tcl $(PLATFORM_DIR) $@
+
+kit: $(KIT)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# stage: LEVEL, STAGE, previous stage, own inputs, command.
+define stage
+$(BUILD)/$(1)/stamps/$(2).inputs: FORCE $(if $(3),$(BUILD)/$(1)/stamps/$(3).done) $(KIT)
+	$$(call hash_inputs,$(4),$(if $(3),$(BUILD)/$(1)/stamps/$(3).done))
+
+$(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).inputs
+	$$(call run_stage,$(1),$(2),$(5))
+	@cp $$< $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/stamps/$(2).done
+endef
+
+# pnr_command: LEVEL, environment, script.
+pnr_command = LEVEL=$(1) THREADS=$(THREADS) $(2) $(PLACE_ROUTE) flow/scripts/$(3).tcl
+
+# Every layout stage reads the level's constraints and settings.
+level_inputs = $(COMMON) constraints/$(1).sdc flow/$(1)/settings.tcl
+
+# pnr_stages: LEVEL, inputs that the floorplan adds.
+define pnr_stages
+$(call stage,$(1),synth,,tools/synth.tcl constraints/$(1).sdc $(RTL) $(COMMON),$(SYNTHESIS) $(1) $(BUILD)/$(1) $(THREADS))
+$(call stage,$(1),floorplan,synth,flow/scripts/floorplan.tcl flow/$(1)/floorplan.tcl $(call level_inputs,$(1)) $(2),$(call pnr_command,$(1),,floorplan))
+$(call stage,$(1),power_grid,floorplan,flow/scripts/power_grid.tcl flow/$(1)/grid.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,power_grid))
+$(call stage,$(1),pins,power_grid,flow/scripts/pins.tcl flow/$(1)/pins.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,pins))
+$(call stage,$(1),scan_swap,pins,flow/scripts/scan_swap.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,scan_swap))
+$(call stage,$(1),place_initial,scan_swap,flow/scripts/place_initial.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,place_initial))
+$(call stage,$(1),scan_stitch,place_initial,flow/scripts/scan_stitch.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,scan_stitch))
+$(call stage,$(1),place_global,scan_stitch,flow/scripts/place_global.tcl flow/scripts/verify.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,place_global))
+$(call stage,$(1),place_detail,place_global,flow/scripts/place_detail.tcl flow/scripts/verify.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,place_detail))
+$(call stage,$(1),report,place_detail,flow/scripts/report.tcl flow/scripts/image.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,report) && LEVEL=$(1) STAGE=3_4_place_detail IMAGE=$(BUILD)/$(1)/reports/3_4_place_detail.png $(VIEWER) flow/scripts/image.tcl)
+endef
+
+$(eval $(call pnr_stages,l15_bank,))
+$(eval $(call pnr_stages,l15,$(BUILD)/l15_bank/stamps/views.done))
+
+# The top's floorplan reads the bank's views.
+$(BUILD)/l15/stamps/floorplan.inputs: $(BUILD)/l15_bank/stamps/views.done
+
+# ----------------------------------------------------------------------------
+# Bank views for the top
+# ----------------------------------------------------------------------------
+
+# One session per corner; the slow one also writes the abstract LEF.
+$(eval $(call stage,l15_bank,views_slow,place_detail,flow/scripts/views.tcl $(call level_inputs,l15_bank),$(call pnr_command,l15_bank,CORNER=slow,views)))
+$(eval $(call stage,l15_bank,views_fast,views_slow,flow/scripts/views.tcl $(call level_inputs,l15_bank),$(call pnr_command,l15_bank,CORNER=fast,views)))
+$(eval $(call stage,l15_bank,views,views_fast,flow/scripts/views.tcl $(call level_inputs,l15_bank),$(call pnr_command,l15_bank,CORNER=typical,views)))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The placed design and the flow settings against the floorplan and scan
+# targets; STAGE picks the database.
+layout_check = LEVEL=$(1) STAGE=$(2) $(VIEWER) flow/checks/layout.tcl
+
+.PHONY: l15_bank-check l15-check check-bad-case
+l15_bank-check: l15_bank-place_global
+	$(call run_stage,l15_bank,check,$(call layout_check,l15_bank,$(or $(STAGE),3_3_place_global)))
+	@grep -E "^(PASS|FAIL)" $(BUILD)/l15_bank/logs/check.log
+
+l15-check: l15-place_global
+	$(call run_stage,l15,check,$(call layout_check,l15,$(or $(STAGE),3_3_place_global)))
+	@grep -E "^(PASS|FAIL)" $(BUILD)/l15/logs/check.log
+
+# The layout check must fail on the small broken bank in tests/cases.
+check-bad-case: $(KIT)
+	@if LEVEL=l15_bank DEF=tests/cases/layout_check/bad_bank.def SYNC=tests/cases/layout_check/bad_bank.sync $(VIEWER) flow/checks/layout.tcl > $(BUILD)/bad_case.log 2>&1; then \
+	    cat $(BUILD)/bad_case.log; echo "layout check passed a broken layout"; exit 1; \
+	fi
+	@grep -E "^(FAIL|PASS)" $(BUILD)/bad_case.log
+	@echo "layout check rejects the broken case, as it must"
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+.PHONY: ci bank bank-placed top-placed
+ci: l15_bank-place_global l15_bank-check check-bad-case
+bank: l15_bank-report
+bank-placed: l15_bank-report l15_bank-views
+top-placed: bank-placed l15-report

@@ -1,0 +1,40 @@
+# ============================================================================
+# grid.tcl
+# Top-level power grid from M1 rails to M9
+# ============================================================================
+
+# The spine and channels have the partition's rails and M5/M6 straps. M7
+# straps cross the whole die and reach the partitions' M6 pins; M8 and M9
+# carry the bumps' current and nothing else. The V6 and V8 arrays get wider
+# cut pitches than pdngen chooses, because its defaults break the via
+# spacing rules of the deck.
+
+#                 layer   width   spacing  pitch    offset
+set straps {
+                  M5      0.120   0.072    2.700    0.300
+                  M6      0.288   0.096    5.400    0.513
+                  M7      0.544   0.192    10.800   2.000
+                  M8      1.600   1.000    25.000   5.000
+                  M9      1.600   1.000    25.000   5.000
+}
+
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach {layer width spacing pitch offset} $straps {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The partitions' supply pins are their M6 straps.
+define_pdn_grid -name partition -macro -cells l15_bank -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# The fill SRAMs' supply pins are M4 bars, reached from the M5 straps.
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,81 @@
+# ============================================================================
+# settings.tcl
+# Top-level sizes and placement settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The partitions take their size from the bank's abstract. Channels and the
+# spine are whole multiples of 0.432 um in x and of the 0.27 um row in y, so
+# that every bank copy keeps its pins on the top's M5 tracks.
+set floorplan(west_channel)  10.368
+set floorplan(centre_channel) 10.368
+set floorplan(spine)         52.11
+set floorplan(margin)        0.0
+set floorplan(halo)          2.0
+
+# The fill SRAMs stand at the east end of the spine, one against the east
+# edge and one this far west of it.
+set floorplan(fill_gap)      25.0
+
+# Region at the east end for the registers that the R and AR channels reach
+# within a cycle: from this far west of the west fill SRAM to the east edge.
+set floorplan(fill_region)   40.0
+set floorplan(fill_members)  {
+    u_fill_buf.beat*
+    u_fill_buf.slot_err*
+    u_fill_buf.parked*
+    u_axi_ar.*
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place(density)           0.60
+
+# Timing repair may use SLVT, within the cap that the report holds.
+set place(slvt_repair)       1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The banks' chains pass through the top as wires (scan_in[15:0] and
+# scan_out[15:0]); these are the top's own.
+#            chain  input          output          clock
+set scan(chains) {
+             16     scan_in[16]    scan_out[16]    clk
+             17     scan_in[17]    scan_out[17]    clk
+             18     scan_in[18]    scan_out[18]    clk
+             19     scan_in[19]    scan_out[19]    clk
+             20     scan_in[20]    scan_out[20]    pclk
+}
+
+# ----------------------------------------------------------------------------
+# Layout check
+# ----------------------------------------------------------------------------
+
+# Inputs that are bounded by a maximum delay instead of an input delay.
+set check(asynchronous)      {rst_n presetn}
+
+# Pin sides in shares of each edge: cores 0 to 3 on the north edge and 4 to 7
+# on the south edge, a quarter each; L2 on the east edge within the spine;
+# clocks, APB, resets and test at the south-west corner; draw_done on the
+# west edge within the spine.
+#             ports          edge     layer   from   to
+set check(pins) {
+              core0_*        top      M7      0.00   0.25
+              core1_*        top      M7      0.25   0.50
+              core2_*        top      M7      0.50   0.75
+              core3_*        top      M7      0.75   1.00
+              core4_*        bottom   M7      0.00   0.25
+              core5_*        bottom   M7      0.25   0.50
+              core6_*        bottom   M7      0.50   0.75
+              core7_*        bottom   M7      0.75   1.00
+              axi_*          right    M6      0.38   0.62
+              draw_done*     left     M6      0.38   0.62
+              *              left     M6      0.00   0.38
+}

@@ -1,0 +1,146 @@
+# ============================================================================
+# open.tcl
+# Libraries, views and saved stages of one level
+# ============================================================================
+
+# Sourced by every stage script; the make rules set LEVEL and THREADS.
+
+set level   $::env(LEVEL)
+set build   build/$level
+set threads $::env(THREADS)
+
+source build/kit/kit.tcl
+source flow/common/margins.tcl
+source flow/$level/settings.tcl
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The placement works at the slow corner. Every Vt is loaded so that the
+# repairs can move cells between them; SLVT stays barred unless a stage sets
+# slvt_free, and the report holds its share to the cap.
+proc read_libraries {role} {
+    global kit level
+    foreach tag {L R SL} {
+        foreach lib $kit(libs,$role,$tag) {
+            read_liberty $lib
+        }
+    }
+    foreach lib $kit(macro_libs) {
+        read_liberty $lib
+    }
+    if {$level eq "l15"} {
+        read_liberty build/l15_bank/views/l15_bank_$role.lib
+    }
+}
+
+proc read_physical {} {
+    global kit level
+    read_lef -tech $kit(tech_lef)
+    foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
+        read_lef -library $lef
+    }
+    if {$level eq "l15"} {
+        read_lef -library build/l15_bank/views/l15_bank.lef
+    }
+}
+
+# Restrictions and wire values that every stage needs after reading.
+proc apply_restrictions {} {
+    global kit level
+    set_dont_use $kit(dont_use)
+    if {![info exists ::slvt_free] || !$::slvt_free} {
+        set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    }
+    lassign $kit(layers,$level) low high
+    lassign $kit(clock_layers,$level) clock_low clock_high
+    set_routing_layers -signal $low-$high -clock $clock_low-$clock_high
+    source flow/common/layer_rc.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Every query of the constraints must find something; a name that matches
+# nothing stops the stage instead of leaving a path unconstrained.
+proc read_constraints {} {
+    global level
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraints: QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc constraints/$level.sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+# CORNER picks the libraries of a session; the slow corner by default.
+proc open_stage {name} {
+    global build
+    read_libraries [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+    read_db $build/$name.odb
+    read_constraints
+    apply_restrictions
+}
+
+# New buffers and tie cells join the supplies before each save. The DEF and
+# the netlist serve the open tools, which cannot read the database.
+proc save_stage {name} {
+    global build
+    if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+        global_connect
+    }
+    write_db      $build/$name.odb
+    write_def     $build/$name.def
+    write_verilog $build/$name.v
+}
+
+# The one instance of a macro whose name matches a pattern.
+proc macro_instance {master_name pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master_name matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Instances of l15_sync and l15_sync_reset, as synthesis listed them.
+proc read_synchronizers {} {
+    set ::synchronizers {}
+    set channel [open $::build/1_synth.sync]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2} {
+            lappend ::synchronizers [lindex $line 0]
+        }
+    }
+    close $channel
+}
+
+proc is_synchronizer {name} {
+    foreach path $::synchronizers {
+        if {[string first "$path." $name] == 0 || [string first "$path/" $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}

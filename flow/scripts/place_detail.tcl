@@ -1,0 +1,33 @@
+# ============================================================================
+# place_detail.tcl
+# Timing repair and detailed placement
+# ============================================================================
+
+source flow/scripts/open.tcl
+set slvt_free $place(slvt_repair)
+open_stage 3_3_place_global
+
+# Partial blockages have done their work in global placement; the checks of
+# legal placement would count the endcaps that stand in them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+estimate_parasitics -placement
+
+# Every port that switches gets its own buffer at the pin.
+buffer_ports -inputs -outputs
+
+repair_design \
+    -slew_margin $margin(place,slew) \
+    -cap_margin  $margin(place,cap)
+
+repair_timing -setup -setup_margin $margin(place,setup)
+
+detailed_placement
+check_placement -verbose
+source flow/scripts/verify.tcl
+
+save_stage 3_4_place_detail

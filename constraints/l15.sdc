@@ -85,9 +85,9 @@ set apb_chain_in  [get_ports {scan_in[20]}]
 set apb_chain_out [get_ports {scan_out[20]}]
 
 # Shift times every port at 4 ns. In func the test pins carry no data, so
-# those on clk are held to one cycle from the pin and the pclk chain shares
+# those on clk get a tenth of the period outside and the pclk chain shares
 # the APB budget.
-lassign [dict get {func {360 480 4000 0} shift {4000 4000 4000 4000}} $mode] core_budget axi_budget apb_budget test_budget
+lassign [dict get {func {360 480 4000 90} shift {4000 4000 4000 4000}} $mode] core_budget axi_budget apb_budget test_budget
 
 set_input_delay  {*}$core_side -max $core_budget $core_inputs
 set_input_delay  {*}$core_side -min 0            $core_inputs

@@ -112,7 +112,9 @@ module l15_bank_mshr
 
   logic [MSHR_ENTRIES-1:0] retire_select;
 
-  assign retire_select = MSHR_ENTRIES'(retire_valid) << retire_entry;
+  // The entry number of an idle B2 is never reset, so it must not reach the
+  // select unqualified.
+  assign retire_select = retire_valid ? (MSHR_ENTRIES'(1) << retire_entry) : '0;
 
   // An invalidate or a low enable acts after an allocation in the same cycle.
   always_ff @(posedge clk) begin
@@ -162,21 +164,20 @@ module l15_bank_mshr
 
     assign entry_line[e] = line;
 
+    // Fields load by enable rather than by a clock gate each: 512 gates of
+    // seven flops cost more in clock tree and simulation than their muxes.
     for (genvar f = 0; f < TARGETS; f++) begin : g_field
-      logic                  field_clk;
+      logic                  field_load;
       logic                  field_valid;
       logic [CORE_TAG_W-1:0] field_tag;
 
-      l15_icg u_field_gate (
-        .clk         (clk),
-        .enable      (allocate_select[e] | (merge_select[e] & field_select[f])),
-        .test_enable (scan_en),
-        .gclk        (field_clk)
-      );
+      assign field_load = allocate_select[e] | (merge_select[e] & field_select[f]);
 
-      always_ff @(posedge field_clk) begin
-        field_valid <= field_select[f];
-        field_tag   <= lookup_tag;
+      always_ff @(posedge clk) begin
+        if (field_load) begin
+          field_valid <= field_select[f];
+          field_tag   <= lookup_tag;
+        end
       end
 
       assign target_valid[e][f]                        = field_valid;

@@ -232,7 +232,7 @@ module l15_bank_pipe
   // ==========================================================================
 
   // No lookup shares a cycle with a fill at B2
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill_b1_valid && b1_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_b1_valid && b1_valid));
 
   logic [1:0] fill_index;
 

@@ -98,6 +98,6 @@ module l15_bank_replay
   assign head_request = entry[head];
 
   // Reservations bound the occupancy
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == COUNT_W'(REPLAY_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == COUNT_W'(REPLAY_DEPTH)));
 
 endmodule

@@ -161,8 +161,10 @@ module l15
 
   // Resets
   logic                                        core_gate;
+  logic                                        core_early_n;
   logic [NUM_BANKS-1:0]                        bank_rst_n;
   logic [REGIONS-1:0]                          region_rst_n;
+
   // The synchronizer wrappers clear asynchronously, every other flop of
   // these domains resets synchronously
   /* verilator lint_off SYNCASYNCNET */
@@ -183,7 +185,7 @@ module l15
   logic [NUM_CORES-1:0]                        rsp_err;
 
   // Request network
-  logic [NUM_CORES-1:0][NUM_BANKS-1:0]         head_request;
+  logic [NUM_CORES-1:0][NUM_BANKS-1:0]         head_request_next;
   logic [NUM_CORES-1:0][LINE_W-1:0]            head_line;
   logic [NUM_CORES-1:0][CHUNK_W-1:0]           head_chunk;
   logic [NUM_CORES-1:0][CORE_TAG_W-1:0]        head_tag;
@@ -399,6 +401,7 @@ module l15
     .presetn        (presetn),
     .test_mode      (test_mode),
     .core_gate      (core_gate),
+    .core_early_n   (core_early_n),
     .bank_rst_n     (bank_rst_n),
     .region_rst_n   (region_rst_n),
     .apb_rst_n      (apb_rst_n),
@@ -411,23 +414,23 @@ module l15
 
   for (genvar p = 0; p < NUM_CORES; p++) begin : g_port
     l15_req_port u_port (
-      .clk          (clk),
-      .rst_n        (region_rst_n[REGION_PORT + p]),
-      .core_gate    (core_gate),
-      .scan_en      (scan_en),
-      .port_enable  (port_enable[p]),
-      .req_valid    (req_valid[p]),
-      .req_ready    (req_ready[p]),
-      .req_addr     (req_addr[p]),
-      .req_tag      (req_tag[p]),
-      .req_slot     (req_slot[p]),
-      .rsp_credit   (rsp_credit[p]),
-      .head_request (head_request[p]),
-      .head_line    (head_line[p]),
-      .head_chunk   (head_chunk[p]),
-      .head_tag     (head_tag[p]),
-      .head_slot    (head_slot[p]),
-      .head_grant   (head_grant[p])
+      .clk               (clk),
+      .rst_n             (region_rst_n[REGION_PORT + p]),
+      .core_gate         (core_gate),
+      .scan_en           (scan_en),
+      .port_enable       (port_enable[p]),
+      .req_valid         (req_valid[p]),
+      .req_ready         (req_ready[p]),
+      .req_addr          (req_addr[p]),
+      .req_tag           (req_tag[p]),
+      .req_slot          (req_slot[p]),
+      .rsp_credit        (rsp_credit[p]),
+      .head_request_next (head_request_next[p]),
+      .head_line         (head_line[p]),
+      .head_chunk        (head_chunk[p]),
+      .head_tag          (head_tag[p]),
+      .head_slot         (head_slot[p]),
+      .head_grant        (head_grant[p])
     );
   end
 
@@ -437,7 +440,7 @@ module l15
     for (int b = 0; b < NUM_BANKS; b++) begin
       head_grant = head_grant | arb_grant[b];
       for (int p = 0; p < NUM_CORES; p++) begin
-        arb_request[b][p] = head_request[p][b];
+        arb_request[b][p] = head_request_next[p][b];
       end
     end
   end
@@ -446,7 +449,7 @@ module l15
     l15_bank_arb u_arb (
       .clk           (clk),
       .rst_n         (region_rst_n[REGION_ARB + b]),
-      .request       (arb_request[b]),
+      .request_next  (arb_request[b]),
       .line          (head_line),
       .chunk         (head_chunk),
       .tag           (head_tag),
@@ -832,7 +835,6 @@ module l15
   l15_apb_slave u_apb_slave (
     .pclk        (pclk),
     .rst_n       (apb_rst_n),
-    .scan_en     (scan_en),
     .paddr       (paddr),
     .psel        (psel),
     .penable     (penable),
@@ -853,6 +855,7 @@ module l15
   l15_regs u_regs (
     .clk             (clk),
     .rst_n           (region_rst_n[REGION_REGS]),
+    .core_early_n    (core_early_n),
     .handshake_rst_n (apb_core_rst_n),
     .request         (apb_request),
     .address         (apb_address),

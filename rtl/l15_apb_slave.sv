@@ -6,7 +6,6 @@
 module l15_apb_slave (
   input  logic        pclk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // APB
   input  logic [11:0] paddr,
@@ -28,10 +27,11 @@ module l15_apb_slave (
   input  logic        error
 );
 
-  logic acknowledge_sync;
-  logic pending;
-  logic take;
-  logic hold_clk;
+  logic        acknowledge_sync;
+  logic        pending;
+  logic        take;
+  logic [31:0] read_data_q;
+  logic        error_q;
 
   l15_sync u_acknowledge_sync (
     .clk   (pclk),
@@ -58,25 +58,34 @@ module l15_apb_slave (
     end
   end
 
-  l15_icg u_hold_gate (
-    .clk         (pclk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gclk        (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    address    <= paddr;
-    write      <= pwrite;
-    write_data <= pwdata;
+  // Plain load enable here, not a clock gate: the enable comes straight
+  // from the bus in the cycle before, which the bench simulator's scheduling
+  // of a latch gate on pclk does not follow.
+  always_ff @(posedge pclk) begin
+    if (take) begin
+      address    <= paddr;
+      write      <= pwrite;
+      write_data <= pwdata;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Completion
   // --------------------------------------------------------------------------
 
+  // Read data and error are taken into pclk flops while the request waits.
+  // The last load is at the edge at which the synchronized acknowledge
+  // rises, when the core side has held them for more than a pclk period;
+  // earlier loads are never presented.
+  always_ff @(posedge pclk) begin
+    if (request & ~acknowledge_sync) begin
+      read_data_q <= read_data;
+      error_q     <= error;
+    end
+  end
+
   assign pready  = request & acknowledge_sync & rst_n;
-  assign prdata  = read_data;
-  assign pslverr = pready & error;
+  assign prdata  = read_data_q;
+  assign pslverr = pready & error_q;
 
 endmodule

@@ -62,6 +62,7 @@ module l15_axi_ar
   logic                                   arvalid_q;
   logic                                   ar_fire;
   logic                                   ar_fire_q;
+  logic                                   line_received_q;
   logic                                   ar_clk;
   miss_t                                  ar;
   logic  [BANK_W-1:0]                     ar_bank;
@@ -109,7 +110,12 @@ module l15_axi_ar
         if (grant[b]) begin
           read_pointer[b] <= read_pointer[b] + POINTER_W'(1);
         end
-        count[b] <= count[b] + COUNT_W'(miss_valid[b]) - COUNT_W'(grant[b]);
+        // ARREADY comes late, so it only chooses between prepared counts
+        if (load) begin
+          count[b] <= count[b] + COUNT_W'(miss_valid[b]) - COUNT_W'(pick[b]);
+        end else begin
+          count[b] <= count[b] + COUNT_W'(miss_valid[b]);
+        end
       end
     end
   end
@@ -152,10 +158,11 @@ module l15_axi_ar
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer     <= NUM_BANKS'(1);
-      arvalid_q   <= 1'b0;
-      ar_fire_q   <= 1'b0;
-      outstanding <= '0;
+      pointer         <= NUM_BANKS'(1);
+      arvalid_q       <= 1'b0;
+      ar_fire_q       <= 1'b0;
+      line_received_q <= 1'b0;
+      outstanding     <= '0;
     end else begin
       if (|grant) begin
         pointer <= {grant[NUM_BANKS-2:0], grant[NUM_BANKS-1]};
@@ -163,10 +170,11 @@ module l15_axi_ar
       if (load) begin
         arvalid_q <= |request;
       end
-      // Counted a cycle late to keep ARREADY off the adder; no line can
-      // complete that early
-      ar_fire_q   <= ar_fire;
-      outstanding <= outstanding + OUTSTANDING_W'(ar_fire_q) - OUTSTANDING_W'(line_received);
+      // Both ends are counted a cycle late, which keeps the AXI pins off
+      // the adder and keeps their order
+      ar_fire_q       <= ar_fire;
+      line_received_q <= line_received;
+      outstanding     <= outstanding + OUTSTANDING_W'(ar_fire_q) - OUTSTANDING_W'(line_received_q);
     end
   end
 

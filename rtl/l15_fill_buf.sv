@@ -87,6 +87,7 @@ module l15_fill_buf
 
   // Parking
   logic [SLOTS-1:0]                        parked;
+  logic [SLOTS-1:0]                        park_first;
   logic [SLOTS-1:0]                        park_clear;
   logic [AXI_ID_W-1:0]                     park_pick;
   logic                                    park_last;
@@ -187,16 +188,21 @@ module l15_fill_buf
   // Parking
   // --------------------------------------------------------------------------
 
-  always_comb begin
+  // Lowest parked slot, as one-hot for the clear and encoded for the address
+  always_comb begin : park_lowest
+    logic seen;
+    seen = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      park_first[s] = parked[s] & ~seen;
+      seen          = seen | parked[s];
+    end
     park_pick = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (parked[s]) begin
-        park_pick = AXI_ID_W'(s);
-      end
+    for (int s = 0; s < SLOTS; s++) begin
+      park_pick = park_pick | (AXI_ID_W'(s) & {AXI_ID_W{park_first[s]}});
     end
   end
 
-  assign park_clear = (SLOTS'(1) << park_pick) & {SLOTS{park_read_next}};
+  assign park_clear = park_first & {SLOTS{park_read_next}};
 
   // A parked line takes the next free entry ahead of new last beats, which
   // park behind it, so the choice never waits for the read data pins.
@@ -299,6 +305,7 @@ module l15_fill_buf
   assign fill_err   = load_err;
   assign fill_data  = line;
 
+  // Queue entries
   for (genvar e = 0; e < FQ; e++) begin : g_data
     l15_icg u_gate (
       .clk         (clk),
@@ -379,7 +386,6 @@ module l15_fill_buf
 
     logic [TARGETS-1:0]            mask;
     logic [TARGETS*CORE_TAG_W-1:0] tag;
-
     logic [NUM_CORES-1:0]          ports;
 
     always_ff @(posedge target_clk[e]) begin
@@ -398,7 +404,9 @@ module l15_fill_buf
   // --------------------------------------------------------------------------
 
   assign line_received = last;
+  assign busy          = (|used) | (|parked) | park_last_q | park_read_q;
 
+  // Error lines, counted once each
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_error <= 1'b0;
@@ -406,9 +414,9 @@ module l15_fill_buf
       fill_error <= load_q & load_err;
     end
   end
-  assign busy          = (|used) | (|parked) | park_last_q | park_read_q;
 
   // One target list per cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (tgt_valid & (tgt_valid - NUM_BANKS'(1))) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   (tgt_valid & (tgt_valid - NUM_BANKS'(1))) == '0);
 
 endmodule

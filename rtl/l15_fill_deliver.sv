@@ -67,12 +67,9 @@ module l15_fill_deliver
   // Start choice
   // --------------------------------------------------------------------------
 
-  // The choice is made a cycle ahead and registered, so the wide data
-  // multiplexers below run from flops. A line whose target list arrives in
-  // this cycle can start at once only while no older line waits, which keeps
-  // the arriving list off the age order logic.
-
-  // Ports still delivering in the next cycle
+  // The choice is made a cycle ahead and registered, so that the wide data
+  // multiplexers below run from flops. Ports still delivering in the next
+  // cycle, or claimed, are blocked.
   always_comb begin
     for (int p = 0; p < NUM_CORES; p++) begin
       blocked[p] = (|rest_q[p]) | claimed[p];
@@ -111,6 +108,9 @@ module l15_fill_deliver
     end
   end
 
+  // A line whose target list arrives in this cycle starts at once only
+  // while no older line waits, which keeps the arriving list off the age
+  // order logic
   assign new_lane       = ~lane_continues & (lane_continues + LANES'(1));
   assign arriving_start = (|target_load) & ~(|entry_ready) & ~(|(target_ports & blocked)) & (|new_lane);
   assign start          = (pick & {FQ{|new_lane}}) | (target_load & {FQ{arriving_start}});

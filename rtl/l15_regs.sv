@@ -8,6 +8,7 @@ module l15_regs
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 core_early_n,
   input  logic                 handshake_rst_n,
 
   // Handshake from the APB side
@@ -85,7 +86,9 @@ module l15_regs
     .q     (request_sync)
   );
 
-  assign access = request_sync & ~taken & rst_n;
+  // No access from the cycle after the core reset pin falls until the
+  // distributed reset has ended
+  assign access = request_sync & ~taken & rst_n & core_early_n;
 
   always_comb begin
     if (access & write) begin
@@ -124,7 +127,6 @@ module l15_regs
   assign word         = address[11:2];
   assign unmapped     = (address[1:0] != 2'b00) | (word > FILL_ERROR_COUNT);
   assign write_access = write & ~unmapped;
-  assign clear        = access & write_access & (word == COUNTER_CLEAR) & write_data[0];
 
   // Bits that no register holds
   assign unused_write_data = {write_data[31:16], write_data[7:2]};
@@ -156,6 +158,7 @@ module l15_regs
       counter_enable <= 1'b1;
       port_enable    <= '1;
       invalidate     <= 1'b0;
+      clear          <= 1'b0;
       draw_done_q    <= '0;
     end else begin
       if (access & write_access & (word == CTRL)) begin
@@ -165,6 +168,10 @@ module l15_regs
       end
       invalidate  <= access & write_access & (word == INVALIDATE) & write_data[0];
       draw_done_q <= draw_done;
+
+      // The clear acts in the cycle after the access, which keeps the
+      // decode off the counter adders; it still ends before the acknowledge
+      clear <= access & write_access & (word == COUNTER_CLEAR) & write_data[0];
     end
   end
 

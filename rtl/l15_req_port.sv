@@ -21,7 +21,7 @@ module l15_req_port
   input  logic                  rsp_credit,
 
   // Skid head towards the bank arbiters
-  output logic [NUM_BANKS-1:0]  head_request,
+  output logic [NUM_BANKS-1:0]  head_request_next,
   output logic [LINE_W-1:0]     head_line,
   output logic [CHUNK_W-1:0]    head_chunk,
   output logic [CORE_TAG_W-1:0] head_tag,
@@ -43,7 +43,10 @@ module l15_req_port
   request_t              incoming;
   request_t              tail;
   request_t              head_next;
+  logic [NUM_BANKS-1:0]  head_request;
   logic                  head_valid;
+  logic [NUM_BANKS-1:0]  request_if_accept;
+  logic [NUM_BANKS-1:0]  request_if_idle;
   logic                  tail_valid;
   logic                  tail_valid_next;
   logic                  accept;
@@ -54,7 +57,10 @@ module l15_req_port
   logic                  ready_q;
   logic                  credit_in;
   logic [CREDIT_W-1:0]   credits;
+  logic [CREDIT_W-1:0]   credits_kept;
   logic [CREDIT_W-1:0]   credits_next;
+  logic                  ready_if_accept;
+  logic                  ready_if_idle;
 
   // --------------------------------------------------------------------------
   // Skid buffer
@@ -101,18 +107,33 @@ module l15_req_port
     tail <= incoming;
   end
 
-  // Head valid kept as a one-hot bank request for the arbiters
+  // Head valid is kept as a one-hot bank request. The arbiters take its next
+  // value to register their grant a cycle ahead, so it is prepared for both
+  // outcomes and the late valid only chooses between them.
+  always_comb begin
+    if (tail_valid & head_grant) begin
+      request_if_idle = NUM_BANKS'(1) << head_next.bank;
+    end else if (head_grant) begin
+      request_if_idle = '0;
+    end else begin
+      request_if_idle = head_request;
+    end
+    if (~head_valid | head_grant) begin
+      request_if_accept = NUM_BANKS'(1) << head_next.bank;
+    end else begin
+      request_if_accept = head_request;
+    end
+  end
+
+  assign head_request_next = accept ? request_if_accept : request_if_idle;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_request <= '0;
       tail_valid   <= 1'b0;
     end else begin
-      if (head_load) begin
-        head_request <= NUM_BANKS'(1) << head_next.bank;
-      end else if (head_grant) begin
-        head_request <= '0;
-      end
-      tail_valid <= tail_valid_next;
+      head_request <= head_request_next;
+      tail_valid   <= tail_valid_next;
     end
   end
 
@@ -120,7 +141,12 @@ module l15_req_port
   // Response credits and ready
   // --------------------------------------------------------------------------
 
-  assign credits_next = credits - CREDIT_W'(accept) + CREDIT_W'(credit_in);
+  assign credits_kept = credits + CREDIT_W'(credit_in);
+  assign credits_next = credits_kept - CREDIT_W'(accept);
+
+  // Prepared the same way for both outcomes of valid
+  assign ready_if_accept = (credits_kept != CREDIT_W'(1)) & ~((tail_valid | head_valid) & ~head_grant);
+  assign ready_if_idle   = (credits_kept != '0) & ~(tail_valid & ~head_grant);
 
   // Ready is a register, so it never follows valid in the same cycle
   always_ff @(posedge clk) begin
@@ -131,7 +157,7 @@ module l15_req_port
     end else begin
       credit_in <= rsp_credit;
       credits   <= credits_next;
-      ready_q   <= port_enable & (credits_next != '0) & ~tail_valid_next;
+      ready_q   <= port_enable & (accept ? ready_if_accept : ready_if_idle);
     end
   end
 

@@ -14,6 +14,7 @@ module l15_reset
   input  logic                 presetn,
   input  logic                 test_mode,
   output logic                 core_gate,
+  output logic                 core_early_n,
   output logic [NUM_BANKS-1:0] bank_rst_n,
   output logic [REGIONS-1:0]   region_rst_n,
   output logic                 apb_rst_n,
@@ -38,6 +39,10 @@ module l15_reset
   // Handshake outputs are gated by the synchronizer output, which falls
   // with the pin, ahead of the distributed reset.
   assign core_gate = core_sync;
+
+  // Stage 1 tells the register handshake of a reset two cycles before the
+  // distributed reset arrives.
+  assign core_early_n = stage1;
 
   // Banks take stage 2 and add stage 3 at their pins, the top regions take
   // their own stage 3 here, so every region leaves reset in the same cycle.

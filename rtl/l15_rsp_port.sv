@@ -11,10 +11,12 @@ module l15_rsp_port
   input  logic                                 core_gate,
 
   // Bank queue heads that target this port
-  input  logic [NUM_BANKS-1:0]                 request,
+  input  logic [NUM_BANKS-1:0]                 stored_request,
+  input  logic [NUM_BANKS-1:0]                 arriving_request,
   input  logic [NUM_BANKS-1:0][CORE_TAG_W-1:0] head_tag,
   input  logic [NUM_BANKS-1:0][CHUNK_BITS-1:0] head_data,
-  output logic [NUM_BANKS-1:0]                 grant,
+  output logic [NUM_BANKS-1:0]                 stored_grant,
+  output logic [NUM_BANKS-1:0]                 arriving_grant,
 
   // Fill delivery, zero while not valid
   input  logic                                 fill_valid,
@@ -31,7 +33,10 @@ module l15_rsp_port
 
   logic [NUM_BANKS-1:0]                pointer;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0] window;
-  logic [NUM_BANKS-1:0]                beaten;
+  logic [NUM_BANKS-1:0]                stored_beaten;
+  logic [NUM_BANKS-1:0]                arriving_beaten;
+  logic [NUM_BANKS-1:0]                grant;
+  logic                                any_stored;
   logic                                hit;
   logic [CORE_TAG_W-1:0]               tag_next;
   logic [CHUNK_BITS-1:0]               data_next;
@@ -41,19 +46,27 @@ module l15_rsp_port
   // Bank round robin, fill first
   // --------------------------------------------------------------------------
 
+  // Stored heads go before heads that fall through from the bank pins, so
+  // a stored head is granted from registers alone. A head that loses is
+  // stored in the next cycle and joins the round robin there.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      window[b][0] = 1'b0;
-      beaten[b]    = 1'b0;
+      window[b][0]       = 1'b0;
+      stored_beaten[b]   = 1'b0;
+      arriving_beaten[b] = 1'b0;
       for (int d = 1; d < NUM_BANKS; d++) begin
-        window[b][d] = window[b][d-1] | pointer[(b + d) % NUM_BANKS];
-        beaten[b]    = beaten[b] | (request[(b + d) % NUM_BANKS] & window[b][d]);
+        window[b][d]       = window[b][d-1] | pointer[(b + d) % NUM_BANKS];
+        stored_beaten[b]   = stored_beaten[b]   | (stored_request[(b + d) % NUM_BANKS]   & window[b][d]);
+        arriving_beaten[b] = arriving_beaten[b] | (arriving_request[(b + d) % NUM_BANKS] & window[b][d]);
       end
     end
   end
 
-  assign grant = request & ~beaten & {NUM_BANKS{~fill_valid}};
-  assign hit   = (|request) & ~fill_valid;
+  assign any_stored     = |stored_request;
+  assign stored_grant   = stored_request & ~stored_beaten & {NUM_BANKS{~fill_valid}};
+  assign arriving_grant = arriving_request & ~arriving_beaten & {NUM_BANKS{~fill_valid & ~any_stored}};
+  assign grant          = stored_grant | arriving_grant;
+  assign hit            = (any_stored | (|arriving_request)) & ~fill_valid;
 
   // Output multiplexer
   always_comb begin

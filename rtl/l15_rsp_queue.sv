@@ -16,11 +16,13 @@ module l15_rsp_queue
   input  logic [CORE_TAG_W-1:0] bank_tag,
   input  logic [CHUNK_BITS-1:0] bank_data,
 
-  // Queue head towards the ports
-  output logic [NUM_CORES-1:0]  head_port,
+  // Queue head towards the ports, stored or falling through
+  output logic [NUM_CORES-1:0]  stored_port,
+  output logic [NUM_CORES-1:0]  arriving_port,
   output logic [CORE_TAG_W-1:0] head_tag,
   output logic [CHUNK_BITS-1:0] head_data,
-  input  logic [NUM_CORES-1:0]  grant,
+  input  logic [NUM_CORES-1:0]  stored_grant,
+  input  logic [NUM_CORES-1:0]  arriving_grant,
 
   // Fill delivery per port, and the port on which no line may start next
   input  logic [NUM_CORES-1:0]  fill_busy,
@@ -44,19 +46,22 @@ module l15_rsp_queue
   logic [CORE_W-1:0]                    next_core;
   logic [NUM_CORES-1:0]                 stored_next;
   logic [COUNT_W-1:0]                   count_next;
+  logic                                 more_stored;
+  logic                                 take_bank;
   logic [CORE_TAG_W-1:0]                stored_tag;
   logic [CHUNK_BITS-1:0]                stored_data;
-  logic [NUM_CORES-1:0]                 stored_port;
-  logic [NUM_CORES-1:0]                 arriving_port;
+  logic [NUM_CORES-1:0]                 head_port;
   logic                                 empty;
   logic                                 sent;
+  logic                                 sent_through;
   logic                                 push;
   logic                                 pop;
   logic                                 lost;
   logic [STARVE_W-1:0]                  starve;
   logic                                 claim_q;
-  logic                                 claim_next;
+  logic                                 at_limit;
   logic                                 lost_stored;
+  logic                                 claiming;
 
   // --------------------------------------------------------------------------
   // Entries
@@ -108,11 +113,17 @@ module l15_rsp_queue
   assign head_tag  = empty ? bank_tag  : stored_tag;
   assign head_data = empty ? bank_data : stored_data;
 
-  assign sent       = |grant;
-  assign credit     = sent;
-  assign push       = bank_valid & ~(empty & sent);
-  assign pop        = sent & ~empty;
-  assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
+  // --------------------------------------------------------------------------
+  // Queue state
+  // --------------------------------------------------------------------------
+
+  // A stored head is granted from registers alone, so the queue state does
+  // not wait for the other banks' pins except while it falls through.
+  assign pop          = |stored_grant;
+  assign sent_through = |arriving_grant;
+  assign sent         = pop | sent_through;
+  assign credit       = sent;
+  assign push         = bank_valid & ~sent_through;
 
   // Port of the stored head, kept in a register for the hit path
   assign next_pointer = {read_pointer[RQ_DEPTH-2:0], read_pointer[RQ_DEPTH-1]};
@@ -124,16 +135,21 @@ module l15_rsp_queue
     end
   end
 
+  // Written as selects of prepared values, because sent comes late from
+  // the port arbitration of this cycle's bank responses
+  assign more_stored = count > COUNT_W'(1);
+  assign take_bank   = bank_valid & (empty ? ~sent_through : (pop & ~more_stored));
+
+  assign stored_next = (stored_port & {NUM_CORES{~pop}})
+                     | ((NUM_CORES'(1) << next_core) & {NUM_CORES{pop & more_stored}})
+                     | ((NUM_CORES'(1) << bank_core) & {NUM_CORES{take_bank}});
+
   always_comb begin
-    if (count_next == '0) begin
-      stored_next = '0;
-    end else if (pop & (count != COUNT_W'(1))) begin
-      stored_next = NUM_CORES'(1) << next_core;
-    end else if (pop | empty) begin
-      stored_next = NUM_CORES'(1) << bank_core;
-    end else begin
-      stored_next = stored_port;
-    end
+    case ({push, pop})
+      2'b10:   count_next = count + COUNT_W'(1);
+      2'b01:   count_next = count - COUNT_W'(1);
+      default: count_next = count;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -162,10 +178,12 @@ module l15_rsp_queue
   // claims the port until it is sent. A claimed head is always stored.
   assign lost = |(head_port & fill_busy);
 
-  // Line starts are chosen a cycle ahead, so the claim is shown to them in
-  // the cycle of the last loss that sets it.
-  assign claim_next = claim_q | (lost_stored & (starve == STARVE_W'(STARVE_LIMIT - 1)));
+  assign at_limit    = starve == STARVE_W'(STARVE_LIMIT - 1);
   assign lost_stored = |(stored_port & fill_busy);
+
+  // Line starts are chosen a cycle ahead, so the claim is shown to them
+  // already in the cycle of the loss that sets it
+  assign claiming = claim_q | (lost_stored & at_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,12 +197,12 @@ module l15_rsp_queue
       end
       if (sent) begin
         claim_q <= 1'b0;
-      end else if (lost & (starve == STARVE_W'(STARVE_LIMIT - 1))) begin
+      end else if (lost & at_limit) begin
         claim_q <= 1'b1;
       end
     end
   end
 
-  assign claim = stored_port & {NUM_CORES{claim_next}};
+  assign claim = stored_port & {NUM_CORES{claiming}};
 
 endmodule

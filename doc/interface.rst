@@ -422,11 +422,14 @@ reset a transfer has 3 to 6 wait states, counted as the access-phase cycles with
 previous transfer's return to idle, which the next transfer waits for.
 ``pready`` is high for one cycle, together with ``prdata`` and ``pslverr``.
 
-A transfer that starts while the core domain is in reset, or is in progress when
-the core reset is asserted, waits with ``pready`` low. It is performed once after
-the core domain leaves reset, and ``pready`` rises within 6 ``pclk`` cycles after
-``rst_n`` rises. A write that waited is applied on top of the reset values. The
-APB bus stalls for as long as the core domain is held in reset.
+A transfer that starts while the core domain is in reset, or that has not yet
+been performed when the core reset is asserted, waits with ``pready`` low. It is
+performed once after the core domain leaves reset, and ``pready`` rises within 6
+``pclk`` cycles after ``rst_n`` rises. A write that waited is applied on top of
+the reset values. A transfer whose access was performed before the core reset
+was asserted is not performed again. Its ``pready`` can come during or after the
+reset, and a write of that kind is then overwritten by the reset values. The APB
+bus stalls for as long as the core domain is held in reset.
 
 A transfer may start in the first ``pclk`` cycle after ``presetn`` rises. Its
 wait states then include up to 3 cycles in which the APB side leaves reset.

@@ -370,20 +370,20 @@ free queue entry and free target ports.
      - last beat accepted, queue entry claimed, ``u_fill0`` read at slot
        ``axi_rid``
    * - 1
-     - beat 0 read out, line loaded into the fill queue
+     - line formed from beat 0 and beat 1, loaded into the fill queue and into
+       the bank's fill register
    * - 2
-     - line sent on the fill bus and loaded into the bank's fill register
-   * - 3
      - ``fill_valid`` at the bank pins, loaded into the bank input register
-   * - 4
+   * - 3
      - B1 work of the fill
-   * - 5
+   * - 4
      - B2 work of the fill, target list loaded into the ``tgt_*`` register
-   * - 6
+   * - 5
      - ``tgt_valid`` at the bank pins, loaded into the spine target register
+   * - 6
+     - target list matched to the oldest waiting line of that bank
    * - 7
-     - target list at the fill queue, first chunk of every target loaded into
-       the port output registers
+     - first chunk of every target loaded into the port output registers
    * - 8
      - ``coreN_rsp_valid`` high at every target port
 

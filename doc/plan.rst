@@ -66,7 +66,7 @@ follow derive them.
      - 64
      - sets per bank
    * - ``MSHR_ENTRIES``
-     - 16
+     - 13
      - miss-status entries per bank, 8 to 16 accepted, 12 planned
    * - ``IQ_DEPTH``
      - 4
@@ -567,7 +567,7 @@ sustains 4 hits a cycle when requests spread over all banks and over at least
 
 The AXI read data bus carries one beat a cycle, and a line is 2 beats, so the
 L2 side limits fills to one line every 2 cycles. The fill queue sustains that
-rate as derived in Fill path. The banks hold up to 4 x ``MSHR_ENTRIES`` = 64
+rate as derived in Fill path. The banks hold up to 4 x ``MSHR_ENTRIES`` = 52
 outstanding lines, which covers an L2 latency of up to 96 cycles at one line
 every 2 cycles. A miss stream confined to one bank is limited to one AR every
 3 cycles by its 2 miss credits. Consecutive lines fall in different banks, so a
@@ -1096,28 +1096,54 @@ The flow holds the targets below.
 Size
 ----
 
-The figures below are to be measured at the first synthesis, and the
-partition width and ``MSHR_ENTRIES`` are then set from them.
+The partition's cell count sets ``MSHR_ENTRIES``. Each entry costs about 440
+cells, most of them the 32 target fields of seven flops that load by enable.
+The counts below come from synthesis of the bank alone at the slow corner,
+with registers kept as written and scan not yet inserted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 30 20 20 30
 
-   * - Figure
-     - ``l15_bank``
-     - ``l15`` (own)
-   * - cells
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
-   * - flops
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
-   * - cell area
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
    * - ``MSHR_ENTRIES``
-     - to be measured at the first synthesis
-     -
+     - cells
+     - registers
+     - note
+   * - 8 (fields by clock gate)
+     - 14,912
+     - 5,515
+     - first synthesis
+   * - 12 (fields by clock gate)
+     - 17,360
+     - 6,594
+     - first synthesis
+   * - 16 (fields by clock gate)
+     - 20,344
+     - 7,663
+     - first synthesis, chosen then
+   * - 12
+     - 22,468
+     - 6,596
+     - fields by load enable
+   * - 13
+     - 23,366
+     - 6,863
+     - fields by load enable, chosen
+   * - 14
+     - 24,247
+     - 7,130
+     - fields by load enable
+   * - 16
+     - 26,494
+     - 7,665
+     - fields by load enable
+
+Thirteen entries bring the partition nearest its estimate of 23,000 cells. The
+top's own logic synthesizes to 36,535 cells with 14,578 registers, more than
+twice its estimate of 16,000, because the response queues, the fill queue with
+its target lists, the four spine fill registers and the port registers alone
+hold about 11,900 flops, and every flop of the kit has an inverted output. It
+stays within 1.5 times the top's planned size of 32,000 cells.
 
 Integration requirements
 ========================

@@ -14,7 +14,7 @@ package l15_pkg;
   localparam int NUM_SLOTS        = 4;
 
   // Miss-status entries per bank, chosen after the first synthesis
-  localparam int MSHR_ENTRIES     = 16;
+  localparam int MSHR_ENTRIES     = 13;
 
   // Queues and credits
   localparam int IQ_DEPTH         = 4;

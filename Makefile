@@ -12,7 +12,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 include checks/checks.mk
--include model/murphi/model.mk
+include model/murphi/model.mk
 
 SIGNOFF := signoff
 LEVELS  := l15_bank l15

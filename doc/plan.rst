@@ -1204,10 +1204,62 @@ by ``+test=NAME`` as listed below.
    * - ``registers``
      - register map, access types, PSLVERR and handshake latency
 
-The merge, fill and replay rules are model-checked before the RTL with two small
-models, one of the messages and one of the bank pipeline cycle by cycle with
-all its tables, at the smallest sizes at which requests collide (``make
-model``).
+Protocol models
+---------------
+
+The merge, fill, replay, invalidate and pin rules are model-checked with two
+small models (``make model``, outside CI), each at the smallest size at which
+requests collide. The message model has 2 cores with 2 tags, 1 set of 2 ways,
+3 lines of 2 chunks, 2 miss-status entries, a replay queue of 1 and 1 draw
+slot, and L2 returns fills out of order and with errors. The pipeline model
+steps B1, B2 and B3 every cycle with the tag, valid, pin and miss-status
+tables, the input queue, the replay queue with its reservations and the
+response credits, and runs five combinations of replay depth (1 or 2),
+response credits (1 or 2) and reads in flight (2 or 3). The table below gives
+their size and run time on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Model
+     - States
+     - Time
+   * - messages
+     - 1,043,015
+     - 96 s
+   * - bank pipeline
+     - 2,353,083
+     - 116 s
+
+Both check that every accepted read gets exactly one response with the right
+line and chunk, that data is never older than an invalidate that completed
+before the read was accepted, that a line is held in one way only, that a
+pinned line is never evicted, that no queue overflows and that every read can
+still be answered. The models settled the rules below, which the sections above
+state and the named runs test.
+
+* A replay that reissues turns its own queue slot into its reservation and
+  needs only a response credit. Counting its own slot against the queue, as a
+  first reading of the reservation rule did, deadlocks a full replay queue
+  (``merge``, replay queue full with new reads waiting).
+* A fill at B1 in the cycle of an invalidate is not installed. It sets no pins
+  at B2 and counts as a no-allocate fill, because a pinned invalid way was
+  reached otherwise (``invalidate``).
+* An invalidate wins over every other write of its cycle, so an entry
+  allocated in that cycle is closed from the start (``invalidate``).
+* Pin forwarding from B2 to a fill's victim choice at B1 is needed when two
+  fills to one set follow each other (``pins``).
+* A miss after an invalidate must not merge into the closed entry, and an
+  entry allocated while the cache is disabled must not install, or a line
+  could be stale or held in two ways (``invalidate``).
+
+The models leave out a second draw slot (14 million states were not finished
+after 9 minutes), exact credit return delays, skid depths above 1, the
+pseudo-LRU tree, the target list timing and the top's fill delivery. A draw
+done pulse never meets a pin set of its own slot in the models, because the
+cluster raises it only after the draw's responses have returned. That case is
+covered by the ``pins`` run alone.
 
 Risks
 =====

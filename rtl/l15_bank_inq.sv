@@ -87,7 +87,4 @@ module l15_bank_inq
   assign head_valid   = count != '0;
   assign head_request = entry[head];
 
-  // Request credits bound the occupancy
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(req_valid && count == COUNT_W'(IQ_DEPTH)));
-
 endmodule

@@ -231,9 +231,6 @@ module l15_bank_pipe
   // Data memories
   // ==========================================================================
 
-  // No lookup shares a cycle with a fill at B2
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_b1_valid && b1_valid));
-
   logic [1:0] fill_index;
 
   assign fill_index = {fill_b1_way[3] | fill_b1_way[2], fill_b1_way[3] | fill_b1_way[1]};

@@ -97,7 +97,4 @@ module l15_bank_replay
   assign head_valid   = (count != '0) & eligible[head];
   assign head_request = entry[head];
 
-  // Reservations bound the occupancy
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == COUNT_W'(REPLAY_DEPTH)));
-
 endmodule

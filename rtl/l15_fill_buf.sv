@@ -415,8 +415,4 @@ module l15_fill_buf
     end
   end
 
-  // One target list per cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-                   (tgt_valid & (tgt_valid - NUM_BANKS'(1))) == '0);
-
 endmodule

@@ -9,6 +9,9 @@ set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func
 if {$mode ni {func shift}} {
     error "l15.sdc: no mode $mode"
 }
+if {![info exists ::block_views]} {
+    set ::block_views 0
+}
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -58,7 +61,12 @@ set_timing_derate -late  -cell_delay 1.10 $srams
 # ----------------------------------------------------------------------------
 
 set_load 3 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Views for the chip are written without the driver, which the timing model
+# would otherwise fold into every arc.
+if {!$::block_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets

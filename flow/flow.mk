@@ -17,8 +17,14 @@ include tools/flow.mk
 FORCE:
 
 RTL          := $(sort $(wildcard rtl/*.sv))
+
+# The bank's synthesis reads only its own modules, so an edit of the top's
+# RTL leaves the hardened bank as it is. A module that the bank comes to
+# instantiate must be added here.
+RTL_l15_bank := rtl/l15_pkg.sv $(sort $(wildcard rtl/l15_bank*.sv)) rtl/l15_icg.sv rtl/l15_sram_tag.sv rtl/l15_sram_data.sv
+RTL_l15      := $(RTL)
 KIT          := $(BUILD)/kit/kit.tcl
-COMMON       := $(KIT) flow/scripts/open.tcl flow/common/layer_rc.tcl flow/common/margins.tcl
+COMMON       := $(KIT) flow/scripts/open.tcl flow/common/layer_rc.tcl flow/common/margins.tcl $(PLACE_ROUTE_HOOK)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # ----------------------------------------------------------------------------
@@ -80,7 +86,7 @@ level_inputs = $(COMMON) constraints/$(1).sdc flow/$(1)/settings.tcl
 
 # pnr_stages: LEVEL, inputs that the floorplan adds.
 define pnr_stages
-$(call stage,$(1),synth,,tools/synth.tcl constraints/$(1).sdc $(RTL) $(COMMON),$(SYNTHESIS) $(1) $(BUILD)/$(1) $(THREADS))
+$(call stage,$(1),synth,,tools/synth.tcl constraints/$(1).sdc $(RTL_$(1)) $(COMMON),$(SYNTHESIS) $(1) $(BUILD)/$(1) $(THREADS))
 $(call stage,$(1),floorplan,synth,flow/scripts/floorplan.tcl flow/$(1)/floorplan.tcl $(call level_inputs,$(1)) $(2),$(call pnr_command,$(1),,floorplan))
 $(call stage,$(1),power_grid,floorplan,flow/scripts/power_grid.tcl flow/$(1)/grid.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,power_grid))
 $(call stage,$(1),pins,power_grid,flow/scripts/pins.tcl flow/$(1)/pins.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,pins))
@@ -92,20 +98,82 @@ $(call stage,$(1),place_detail,place_global,flow/scripts/place_detail.tcl flow/s
 $(call stage,$(1),report,place_detail,flow/scripts/report.tcl flow/scripts/image.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),,report) && LEVEL=$(1) STAGE=3_4_place_detail IMAGE=$(BUILD)/$(1)/reports/3_4_place_detail.png $(VIEWER) flow/scripts/image.tcl)
 endef
 
+# route_stages: LEVEL, GDS of hardened blocks; each stage from the clock tree
+# on writes its summary.
+route_inputs = flow/scripts/summary.tcl flow/scripts/verify.tcl $(call level_inputs,$(1))
+
+# image_command: LEVEL, STAGE.
+image_command = LEVEL=$(1) STAGE=$(2) IMAGE=$(BUILD)/$(1)/reports/$(2).png $(VIEWER) flow/scripts/image.tcl
+
+# gds_command: LEVEL, GDS of hardened blocks. The fakerams have no layout.
+gds_command = $(STREAM) flow/scripts/gds.py --kit $(KIT) --def $(BUILD)/$(1)/6_final.def \
+    $(foreach gds,$(2),--lef $(BUILD)/l15_bank/views/l15_bank.lef --block $(gds)) \
+    --empty fakeram --out $(BUILD)/$(1)/6_final.gds
+
+define route_stages
+$(call stage,$(1),clock_tree,place_detail,flow/scripts/clock_tree.tcl flow/$(1)/clock.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,clock_tree))
+$(call stage,$(1),global_route,clock_tree,flow/scripts/route_global.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,route_global))
+$(call stage,$(1),detail_route,global_route,flow/scripts/route_detail.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,route_detail))
+$(call stage,$(1),eco,detail_route,flow/scripts/eco.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,eco))
+$(call stage,$(1),fill,eco,flow/scripts/fill.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,fill))
+$(call stage,$(1),final,fill,flow/scripts/final.tcl flow/scripts/image.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,final) && $(call image_command,$(1),6_final))
+$(call stage,$(1),gds,final,flow/scripts/gds.py $(2) $(if $(2),$(BUILD)/l15_bank/views/l15_bank.lef),$(call gds_command,$(1),$(2)))
+endef
+
 $(eval $(call pnr_stages,l15_bank,))
 $(eval $(call pnr_stages,l15,$(BUILD)/l15_bank/stamps/views.done))
+$(eval $(call route_stages,l15_bank,))
+$(eval $(call route_stages,l15,$(BUILD)/l15_bank/6_final.gds))
 
-# The top's floorplan reads the bank's views.
+# The top's floorplan reads the bank's views, and its GDS holds the bank's.
 $(BUILD)/l15/stamps/floorplan.inputs: $(BUILD)/l15_bank/stamps/views.done
+$(BUILD)/l15/stamps/gds.inputs: $(BUILD)/l15_bank/stamps/gds.done
 
 # ----------------------------------------------------------------------------
-# Bank views for the top
+# Views and hand-off
 # ----------------------------------------------------------------------------
 
-# One session per corner; the slow one also writes the abstract LEF.
-$(eval $(call stage,l15_bank,views_slow,place_detail,flow/scripts/views.tcl $(call level_inputs,l15_bank),$(call pnr_command,l15_bank,CORNER=slow,views)))
-$(eval $(call stage,l15_bank,views_fast,views_slow,flow/scripts/views.tcl $(call level_inputs,l15_bank),$(call pnr_command,l15_bank,CORNER=fast,views)))
-$(eval $(call stage,l15_bank,views,views_fast,flow/scripts/views.tcl $(call level_inputs,l15_bank),$(call pnr_command,l15_bank,CORNER=typical,views)))
+# Timing views one corner a session, from the routed level; the slow session
+# also writes the abstract LEF. The top reads the bank's.
+# views_stages: LEVEL.
+define views_stages
+$(call stage,$(1),views_slow,final,flow/scripts/views.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),CORNER=slow,views))
+$(call stage,$(1),views_fast,views_slow,flow/scripts/views.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),CORNER=fast,views))
+$(call stage,$(1),views,views_fast,flow/scripts/views.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),CORNER=typical,views))
+$(call stage,$(1),sdc_func,final,flow/scripts/sdc.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),SIGNOFF_MODE=func,sdc))
+$(call stage,$(1),sdc,sdc_func,flow/scripts/sdc.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),SIGNOFF_MODE=shift,sdc))
+endef
+
+$(eval $(call views_stages,l15_bank))
+$(eval $(call views_stages,l15))
+
+# Every hand-off view of a level under build/handoff/LEVEL: GDS, LEF,
+# Liberty per corner, netlist, SPEF and SDC per mode.
+HANDOFF := $(BUILD)/handoff
+
+# handoff_file: LEVEL, file name, source, stamp.
+define handoff_file
+$(HANDOFF)/$(1)/$(2): $(BUILD)/$(1)/stamps/$(4).done
+	@mkdir -p $$(@D)
+	cp $(3) $$@
+
+$(1)-handoff: $(HANDOFF)/$(1)/$(2)
+endef
+
+define handoff_rules
+.PHONY: $(1)-handoff
+$(call handoff_file,$(1),$(1).gds,$(BUILD)/$(1)/6_final.gds,gds)
+$(call handoff_file,$(1),$(1).lef,$(BUILD)/$(1)/views/$(1).lef,views)
+$(foreach corner,slow fast typical,$(call handoff_file,$(1),$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib,views)
+)
+$(call handoff_file,$(1),$(1).v,$(BUILD)/$(1)/6_final.v,final)
+$(call handoff_file,$(1),$(1).spef,$(BUILD)/$(1)/6_final.spef,final)
+$(foreach mode,func shift,$(call handoff_file,$(1),$(1)_$(mode).sdc,$(BUILD)/$(1)/6_final_$(mode).sdc,sdc)
+)
+endef
+
+$(eval $(call handoff_rules,l15_bank))
+$(eval $(call handoff_rules,l15))
 
 # ----------------------------------------------------------------------------
 # Checks

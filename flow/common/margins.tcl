@@ -13,6 +13,7 @@ set margins {
              clock_tree      20     10     15     10
              global_route    10      5     10     10
              route            0      0      0      0
+             eco              0      0      0      0
 }
 
 foreach {stage setup hold slew cap} $margins {

@@ -119,3 +119,51 @@ tapcell \
     -endcap_master  $kit(tap_cell) \
     -halo_width_x   $floorplan(halo) \
     -halo_width_y   $floorplan(halo)
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+
+# Over the partitions the top has M7 alone, which runs north-south. A cell in
+# a channel beside a partition, such as a buffer drawn to a core pin on the
+# north or south edge, then needs east-west wires where there are none:
+# global routing found 954 nets for 612 tracks across the centre channel.
+# The channels therefore keep rows only within the spine, and the west
+# channel also in its stretch beside the corner pins, which ends far enough
+# above the south edge that the spine stays nearer to every core pin. The
+# rows go with their taps, since a blockage over fixed taps fails the checks
+# of legal placement.
+set corner_low [expr {$spine_low - $floorplan(corner_span)}]
+set centre_x   [expr {$west_channel + $bank_width}]
+
+#                  x0           y0            x1                                   y1
+set bare [list \
+                   0            0             $west_channel                        $corner_low \
+                   0            $spine_high   $west_channel                        $height \
+                   $centre_x    0             [expr {$centre_x + $centre_channel}] $spine_low \
+                   $centre_x    $spine_high   [expr {$centre_x + $centre_channel}] $height]
+
+proc in_bare {box} {
+    global bare dbu
+    foreach {x0 y0 x1 y1} $bare {
+        if {[$box xMin] >= round($x0 * $dbu) && [$box yMin] >= round($y0 * $dbu) &&
+            [$box xMax] <= round($x1 * $dbu) && [$box yMax] <= round($y1 * $dbu)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set removed 0
+foreach row [$block getRows] {
+    if {[in_bare [$row getBBox]]} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [in_bare [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+puts "floorplan: $removed rows removed from the channels beside the partitions"

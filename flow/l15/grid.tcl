@@ -3,22 +3,30 @@
 # Top-level power grid from M1 rails to M9
 # ============================================================================
 
-# The spine and channels have the partition's rails and M5/M6 straps. M7
-# straps cross the whole die and reach the partitions' M6 pins; M8 and M9
-# carry the bumps' current and nothing else. The V6 and V8 arrays get wider
-# cut pitches than pdngen chooses, because its defaults break the via
-# spacing rules of the deck.
+# The spine and channels have the partition's rails and M5/M6 straps, with
+# M6 at twice the partition's pitch, because the spine's east-west wires
+# need every M6 track that the top's own small current can spare. M7 straps
+# cross the whole die and reach the partitions' M6 pins; M8 and M9 carry the
+# bumps' current and nothing else. The V6 and V8 arrays get wider cut
+# pitches than pdngen chooses, because its defaults break the via spacing
+# rules of the deck.
+
+# The chip's bumps land on the M9 straps, one of each rail every 50 um, and
+# each feeds the straps of its net under its 16 um pad. A pair of straps
+# takes 5 um and repeats every 10 um, so every pad, wherever it stands,
+# covers a whole strap of each net. The M9 straps are the level's supply
+# pins.
 
 #                 layer   width   spacing  pitch    offset
 set straps {
                   M5      0.120   0.072    2.700    0.300
-                  M6      0.288   0.096    5.400    0.513
+                  M6      0.288   0.096    10.800   0.513
                   M7      0.544   0.192    10.800   2.000
-                  M8      1.600   1.000    25.000   5.000
-                  M9      1.600   1.000    25.000   5.000
+                  M8      2.000   1.000    12.500   5.000
+                  M9      2.000   1.000    10.000   2.500
 }
 
-define_pdn_grid -name core
+define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 foreach {layer width spacing pitch offset} $straps {

@@ -38,7 +38,7 @@ foreach bterm [$block getBTerms] {
 
 # The pin placer offers no slots where a macro touches the edge, though the
 # layer is free above it, so these pins are set by hand: every second track,
-# clear of the straps that reach the edge, nearest the centre of their
+# clear of the straps that come near the edge, nearest the centre of their
 # stretch, in name order.
 #               layer   offset   pitch
 set tracks {
@@ -51,7 +51,10 @@ proc place_row {names layer edge low high} {
     lassign [dict get $tracks $layer] offset pitch
     set upright [expr {$edge in {top bottom}}]
 
-    # Stretches taken by straps on this layer that reach the edge
+    # Stretches taken by straps on this layer that come near the edge. The
+    # grid stops its M7 straps 2.2 um short of the edge, and a pin in line
+    # with one could be reached only by a jog where no other layer runs.
+    set near  [expr {round(5.0 * $dbu)}]
     set taken {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
@@ -63,10 +66,10 @@ proc place_row {names layer edge low high} {
                     continue
                 }
                 set reaches [dict get [list \
-                    top    [expr {[$box yMax] == [$die yMax]}] \
-                    bottom [expr {[$box yMin] == [$die yMin]}] \
-                    left   [expr {[$box xMin] == [$die xMin]}] \
-                    right  [expr {[$box xMax] == [$die xMax]}]] $edge]
+                    top    [expr {[$box yMax] >= [$die yMax] - $near}] \
+                    bottom [expr {[$box yMin] <= [$die yMin] + $near}] \
+                    left   [expr {[$box xMin] <= [$die xMin] + $near}] \
+                    right  [expr {[$box xMax] >= [$die xMax] - $near}]] $edge]
                 if {$reaches} {
                     lappend taken [expr {$upright ? [$box xMin] : [$box yMin]}] [expr {$upright ? [$box xMax] : [$box yMax]}]
                 }
@@ -107,9 +110,13 @@ proc place_row {names layer edge low high} {
     }
 }
 
+# The east end of the spine holds the fill SRAMs and their registers, so the
+# port logic of cores 3 and 7 stands west of them; their pins keep to the
+# west third of their quarter, above that logic.
 foreach core {0 1 2 3 4 5 6 7} {
-    set low [expr {($core % 4) * $quarter}]
-    place_row [dict get $groups core$core] M7 [expr {$core < 4 ? "top" : "bottom"}] $low [expr {$low + $quarter}]
+    set low  [expr {($core % 4) * $quarter}]
+    set high [expr {$low + ($core % 4 == 3 ? $quarter / 3 : $quarter)}]
+    place_row [dict get $groups core$core] M7 [expr {$core < 4 ? "top" : "bottom"}] $low $high
 }
 place_row [dict get $groups axi] M6 right $spine_low $spine_high
 
@@ -117,9 +124,9 @@ place_row [dict get $groups axi] M6 right $spine_low $spine_high
 # West edge
 # ----------------------------------------------------------------------------
 
-set corner_top [expr {0.38 * $height}]
+set corner_low [expr {$spine_low - $floorplan(corner_span)}]
 set_io_pin_constraint -pin_names [dict get $groups draw]   -region [format "left:%.3f-%.3f" $spine_low $spine_high]
-set_io_pin_constraint -pin_names [dict get $groups corner] -region [format "left:%.3f-%.3f" 2.0 $corner_top]
+set_io_pin_constraint -pin_names [dict get $groups corner] -region [format "left:%.3f-%.3f" $corner_low $spine_low]
 
 place_pins \
     -hor_layers       M6 \

@@ -12,9 +12,20 @@
 # that every bank copy keeps its pins on the top's M5 tracks.
 set floorplan(west_channel)  10.368
 set floorplan(centre_channel) 10.368
-set floorplan(spine)         52.11
 set floorplan(margin)        0.0
+
+# The spine carries every east-west wire of the top on M2, M4 and M6, since
+# only M7 crosses the partitions. At 52 um global routing found about 2,560
+# tracks across a cut, against 3,170 nets at the centre channel and 3,420 at
+# the east banks' pins; 81 um gives about 3,980.
+set floorplan(spine)         81.00
 set floorplan(halo)          2.0
+
+# The stretch of the west edge below the spine that holds the clock, APB,
+# reset and test pins and, in the west channel beside it, their buffers and
+# the clock root. From a core pin on the south edge the spine must stay
+# nearer than this stretch, so it keeps 40 um clear of that edge.
+set floorplan(corner_span)   40.0
 
 # The fill SRAMs stand at the east end of the spine, one against the east
 # edge and one this far west of it.
@@ -22,12 +33,18 @@ set floorplan(fill_gap)      25.0
 
 # Region at the east end for the registers that the R and AR channels reach
 # within a cycle: from this far west of the west fill SRAM to the east edge.
-set floorplan(fill_region)   40.0
+# The placer keeps other cells out of it. At 40 um in the taller spine it
+# held 407 um2 of registers in 7,500 um2, and kept the port logic of cores 3
+# and 7 and the spine registers of banks 1 and 3 from under their pins.
+set floorplan(fill_region)   10.0
+# Of the AR side only the output register stands there. The per-bank AR
+# queues, in the region too, sent 549 nets past the fill SRAMs from the
+# banks' miss pins.
 set floorplan(fill_members)  {
     u_fill_buf.beat*
     u_fill_buf.slot_err*
     u_fill_buf.parked*
-    u_axi_ar.*
+    u_axi_ar.ar*
 }
 
 # ----------------------------------------------------------------------------
@@ -38,6 +55,16 @@ set place(density)           0.60
 
 # Timing repair may use SLVT, within the cap that the report holds.
 set place(slvt_repair)       1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The top has about 300 ps of the 595 ps insertion limit to the partitions'
+# clock pins. The skew bound counts the partitions' registers by their views,
+# and keeps the spread of both levels together inside 100 ps.
+set tree(max_skew)           40
+set tree(max_slew)           45
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -75,7 +102,7 @@ set check(pins) {
               core5_*        bottom   M7      0.25   0.50
               core6_*        bottom   M7      0.50   0.75
               core7_*        bottom   M7      0.75   1.00
-              axi_*          right    M6      0.38   0.62
-              draw_done*     left     M6      0.38   0.62
-              *              left     M6      0.00   0.38
+              axi_*          right    M6      0.34   0.66
+              draw_done*     left     M6      0.34   0.66
+              *              left     M6      0.18   0.34
 }

@@ -4,13 +4,14 @@
 # ============================================================================
 
 # The top feeds the partition through its M6 straps, which are its supply
-# pins. M5 runs at half the M6 pitch, because the data SRAMs draw 5 mW each
-# through their M4 pins and the partition's share of the drop is only 0.6%.
+# pins. The data SRAMs draw 5 mW each through their M4 pins and the
+# partition's share of the drop is only 0.6%, so M5 and M6 both run at
+# 2.7 um. At 5.4 um only one M6 strap of each net crossed a tag SRAM.
 
 #                 layer   width   spacing  pitch   offset
 set straps {
                   M5      0.120   0.072    2.700   0.300
-                  M6      0.288   0.096    5.400   0.513
+                  M6      0.288   0.096    2.700   0.513
 }
 
 define_pdn_grid -name core -pins M6
@@ -25,5 +26,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The SRAMs' supply pins are M4 bars across the macro, reached from the M5
 # straps that pass over it.
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x28} -halo {2 2 2 2}
-add_pdn_connect -grid sram -layers {M4 M5}
+define_pdn_grid -name data_sram -macro -cells fakeram_256x128 -halo {2 2 2 2}
+add_pdn_connect -grid data_sram -layers {M4 M5}
+
+# The sign-off draws each SRAM's current at one point in its middle. A tag
+# SRAM is only 6 um tall and 14.6 um wide, so the core straps met it with
+# five M5 straps of each net and left 0.9% of drop there. Its own M5 straps
+# at 1.08 um reach the M6 straps that cross it through many more vias.
+define_pdn_grid -name tag_sram -macro -cells fakeram7_64x28 -halo {2 2 2 2}
+add_pdn_stripe -grid tag_sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.150
+add_pdn_connect -grid tag_sram -layers {M4 M5}
+add_pdn_connect -grid tag_sram -layers {M5 M6}

@@ -36,6 +36,17 @@ set place(density)           0.60
 set place(slvt_repair)       0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The partition's share of the 595 ps insertion limit is 260 ps at the slow
+# corner. The skew bound leaves most of the 100 ps across both levels to the
+# top; the slew aim keeps the clock pins under the sign-off's 60 ps at the
+# typical corner.
+set tree(max_skew)           30
+set tree(max_slew)           45
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

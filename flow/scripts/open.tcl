@@ -20,19 +20,30 @@ set_thread_count $threads
 
 # The placement works at the slow corner. Every Vt is loaded so that the
 # repairs can move cells between them; SLVT stays barred unless a stage sets
-# slvt_free, and the report holds its share to the cap.
-proc read_libraries {role} {
+# slvt_free, and the report holds its share to the cap. From the clock tree
+# on, the slow and fast corners share one session, so that a hold repair at
+# the fast one sees what it costs setup at the slow one.
+proc read_libraries {roles} {
     global kit level
-    foreach tag {L R SL} {
-        foreach lib $kit(libs,$role,$tag) {
-            read_liberty $lib
+    set scene {}
+    if {[llength $roles] > 1} {
+        define_corners {*}$roles
+    }
+    foreach role $roles {
+        if {[llength $roles] > 1} {
+            set scene [list -corner $role]
         }
-    }
-    foreach lib $kit(macro_libs) {
-        read_liberty $lib
-    }
-    if {$level eq "l15"} {
-        read_liberty build/l15_bank/views/l15_bank_$role.lib
+        foreach tag {L R SL} {
+            foreach lib $kit(libs,$role,$tag) {
+                read_liberty {*}$scene $lib
+            }
+        }
+        foreach lib $kit(macro_libs) {
+            read_liberty {*}$scene $lib
+        }
+        if {$level eq "l15"} {
+            read_liberty {*}$scene build/l15_bank/views/l15_bank_$role.lib
+        }
     }
 }
 
@@ -58,6 +69,11 @@ proc apply_restrictions {} {
     lassign $kit(clock_layers,$level) clock_low clock_high
     set_routing_layers -signal $low-$high -clock $clock_low-$clock_high
     source flow/common/layer_rc.tcl
+
+    # Settings of the layout tool itself stand with its command line.
+    if {[info exists ::env(STAGE_HOOK)]} {
+        source $::env(STAGE_HOOK)
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -87,12 +103,23 @@ proc read_constraints {} {
     if {$failed} {
         error $message
     }
+
+    # The database keeps no propagated clocks; a stage behind the tree sets
+    # clock_tree_built before it opens, which also moves the port budgets to
+    # the tree's mean arrival.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
-# CORNER picks the libraries of a session; the slow corner by default.
-proc open_stage {name} {
+# CORNER picks the libraries of a session, the slow corner by default; a
+# stage may name several corners instead.
+proc open_stage {name {roles ""}} {
     global build
-    read_libraries [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+    if {$roles eq ""} {
+        set roles [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+    }
+    read_libraries $roles
     read_db $build/$name.odb
     read_constraints
     apply_restrictions

@@ -20,6 +20,32 @@ estimate_parasitics -placement
 # Every port that switches gets its own buffer at the pin.
 buffer_ports -inputs -outputs
 
+# A port buffer joins the placement group of a register that it feeds or
+# that feeds it. A region keeps other cells out, so its ports' buffers would
+# otherwise stand outside it, and every such wire cross the region's edge
+# twice.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[$buffer getGroup] ne "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set inner [[$buffer findITerm [expr {[$iterm isInputSignal] ? "Y" : "A"}]] getNet]
+        foreach far [$inner getITerms] {
+            set group [[$far getInst] getGroup]
+            if {$group ne "NULL"} {
+                $group addInst $buffer
+                break
+            }
+        }
+    }
+}
+
 repair_design \
     -slew_margin $margin(place,slew) \
     -cap_margin  $margin(place,cap)

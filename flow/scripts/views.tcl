@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# Abstract and timing views of the placed bank
+# Abstract and timing views of a routed level
 # ============================================================================
 
 # One corner a session (CORNER), because a session with several corners
@@ -8,14 +8,15 @@
 # driving cell here, which the timing model would add to every arc.
 
 set ::block_views 1
+set ::clock_tree_built 1
 source flow/scripts/open.tcl
-open_stage 3_4_place_detail
+open_stage 6_final
 
 set corner $::env(CORNER)
 file mkdir $build/views
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
-write_timing_model -library_name l15_bank_$corner -cell_name l15_bank $build/views/l15_bank_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/l15_bank.lef
+    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }

@@ -40,6 +40,16 @@ foreach tag $vt_tags {
     lappend cell_lefs [lindex $lef 0]
 }
 
+# Layouts of the cells, by Vt, and KLayout's view of the technology
+set cell_gds {}
+foreach tag $vt_tags {
+    set gds [glob -nocomplain $platform/gds/asap7sc7p5t_28_${tag}_*.gds]
+    if {[llength $gds] != 1} { fail "expected one cell GDS for Vt $tag, found [llength $gds]" }
+    lappend cell_gds [lindex $gds 0]
+}
+set klayout_tech $platform/KLayout/asap7.lyt
+if {![file exists $klayout_tech]} { fail "no KLayout technology $klayout_tech" }
+
 set macro_lefs {}
 set macro_libs {}
 foreach name $macro_names {
@@ -154,7 +164,15 @@ set tie_high      [require TIEHIx1_ASAP7_75t_R]
 set tie_low       [require TIELOx1_ASAP7_75t_R]
 set tap_cell      [require TAPCELL_ASAP7_75t_R]
 set port_driver   [require BUFx4_ASAP7_75t_R]
-set fillers       [lmap cell {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R} { require $cell }]
+
+# The filler placer matches each gap to the implant of its neighbours, so
+# every Vt needs its own fillers.
+set fillers {}
+foreach tag $vt_tags {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers [require ${name}_ASAP7_75t_$tag]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Output
@@ -172,6 +190,8 @@ puts $out [list set kit(tech_lef)       $tech_lef]
 puts $out [list set kit(cell_lefs)      $cell_lefs]
 puts $out [list set kit(macro_lefs)     $macro_lefs]
 puts $out [list set kit(macro_libs)     $macro_libs]
+puts $out [list set kit(cell_gds)       $cell_gds]
+puts $out [list set kit(klayout_tech)   $klayout_tech]
 puts $out [list set kit(tracks)         $platform/openRoad/make_tracks.tcl]
 puts $out [list set kit(rcx_rules)      $platform/rcx_patterns.rules]
 foreach {role corner} $corners {

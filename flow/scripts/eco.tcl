@@ -1,0 +1,63 @@
+# ============================================================================
+# eco.tcl
+# ECO stage: last repairs on the routed database
+# ============================================================================
+
+source flow/scripts/open.tcl
+source flow/scripts/summary.tcl
+set slvt_free $place(slvt_repair)
+set ::clock_tree_built 1
+open_stage 5_2_route {slow fast}
+
+set reports $build/reports
+file mkdir $reports
+set_extraction_rules_file $kit(rcx_rules)
+extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
+
+# ----------------------------------------------------------------------------
+# Misses at either corner
+# ----------------------------------------------------------------------------
+
+set misses {}
+foreach scene {slow fast} {
+    set handle [sta::find_scene $scene]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $handle max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_scene $handle min]]
+    if {$setup < $margin(eco,setup)} {
+        lappend misses [format "setup %.1f ps at %s" $setup $scene]
+    }
+    if {$hold < $margin(eco,hold)} {
+        lappend misses [format "hold %.1f ps at %s" $hold $scene]
+    }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco.before.rpt
+if {[file size $reports/5_3_eco.before.rpt]} {
+    lappend misses "limits, see $reports/5_3_eco.before.rpt"
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each round reroutes only the nets that it touched and extracts again, and
+# a round that ends worse is taken back.
+if {[llength $misses]} {
+    puts "eco: [join $misses {, }]"
+    repair_routed_timing \
+        -setup_margin $margin(eco,setup) \
+        -hold_margin  $margin(eco,hold) \
+        -extract_args [list -ext_model_file $kit(rcx_rules)] \
+        -route_args   [list -output_drc $reports/5_3_eco.drc.rpt]
+} else {
+    puts "eco: setup, hold and limits are met at both corners"
+}
+
+detailed_route -check_only -output_drc $reports/5_3_eco.drc.rpt
+set violations [count_markers $reports/5_3_eco.drc.rpt]
+set faults [check_wiring]
+check_placement -verbose
+
+save_stage 5_3_eco
+extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
+source flow/scripts/verify.tcl
+write_summary 5_3_eco [list router_violations $violations wiring_faults $faults]

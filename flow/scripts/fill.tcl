@@ -1,0 +1,29 @@
+# ============================================================================
+# fill.tcl
+# Fill stage: fillers and decaps in every row gap
+# ============================================================================
+
+source flow/scripts/open.tcl
+source flow/scripts/summary.tcl
+set ::clock_tree_built 1
+open_stage 5_3_eco
+
+set reports $build/reports
+file mkdir $reports
+
+# Every Vt brings its own fillers, so each gap takes the implant of its
+# neighbours.
+filler_placement $kit(fillers)
+global_connect
+check_placement -verbose
+
+# The decaps' M1 must keep clear of the routed wires; the router's checker
+# tells whether they do.
+detailed_route -check_only -output_drc $reports/5_4_fill.drc.rpt
+set violations [count_markers $reports/5_4_fill.drc.rpt]
+puts "fill: $violations router violations"
+if {$violations} {
+    error "fill: the fill breaks $violations rules, see $reports/5_4_fill.drc.rpt"
+}
+
+save_stage 5_4_fill

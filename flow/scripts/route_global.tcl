@@ -1,0 +1,38 @@
+# ============================================================================
+# route_global.tcl
+# Global routing stage: routes, guides and repair on them
+# ============================================================================
+
+source flow/scripts/open.tcl
+source flow/scripts/summary.tcl
+set slvt_free $place(slvt_repair)
+set ::clock_tree_built 1
+open_stage 4_1_clock_tree {slow fast}
+
+# The route stops with an error where overflow remains, so a saved stage has
+# none.
+global_route -congestion_report_file $build/reports/5_1_global_route.congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair on the routes
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design \
+    -slew_margin $margin(global_route,slew) \
+    -cap_margin  $margin(global_route,cap)
+repair_timing -setup -setup_margin $margin(global_route,setup)
+repair_timing -hold  -hold_margin  $margin(global_route,hold) -setup_margin $margin(global_route,setup)
+detailed_placement
+global_route -end_incremental
+
+check_placement -verbose
+estimate_parasitics -global_routing
+source flow/scripts/verify.tcl
+
+save_stage 5_1_global_route
+write_guides $build/5_1_global_route.guide
+write_summary 5_1_global_route {overflow 0}

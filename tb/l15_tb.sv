@@ -298,6 +298,7 @@ module l15_tb;
     l2_latency_max  = 8;
     l2_gap_pct      = 0;
     l2_order        = 0;
+    l2_last_rotate  = 0;
     l2_error_pct    = 0;
     l2_hold_ar      = 1'b0;
     l2_hold_r       = 1'b0;
@@ -327,6 +328,15 @@ module l15_tb;
       end
     end
     return model.outstanding_total() == 0;
+  endfunction
+
+  function automatic bit cores_sent();
+    for (int core = 0; core < CORES; core++) begin
+      if (core_queue[core].size() != 0 || core_loaded[core]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic bit bench_idle();
@@ -784,6 +794,105 @@ module l15_tb;
   endtask
 
   // ==========================================================================
+  // Planned reads and pin columns
+  // ==========================================================================
+
+  typedef struct {
+    logic [35:0] addr;
+    int          fetches;
+    bit          fetch;
+    string       what;
+  } planned_read_t;
+
+  typedef struct {
+    int bank;
+    int set;
+  } column_set_t;
+
+  typedef struct {
+    logic [35:0] addr;
+    int          column;
+  } pinned_line_t;
+
+  planned_read_t planned [$];
+  int            next_core = 0;
+
+  // Reads spread over the ports, judged by their fetches
+  function automatic void plan_read(logic [35:0] addr, int slot, bit fetch, string what);
+    planned_read_t read;
+    read.addr    = addr;
+    read.fetches = ar_count(addr);
+    read.fetch   = fetch;
+    read.what    = what;
+    planned.push_back(read);
+    send(next_core, addr, slot);
+    next_core = (next_core + 1) % CORES;
+  endfunction
+
+  task automatic check_planned(string what);
+    int fetched;
+    drain(what);
+    foreach (planned[i]) begin
+      fetched = ar_count(planned[i].addr) - planned[i].fetches;
+      if (fetched != int'(planned[i].fetch)) begin
+        fail($sformatf("%s: %s %h fetched %0d times, expected %0d", what, planned[i].what,
+                       planned[i].addr, fetched, planned[i].fetch));
+      end
+    end
+    planned.delete();
+  endtask
+
+  function automatic logic [35:0] probe_line(int tag_base, int column, int second, column_set_t where, int chunk);
+    return chunk_addr(tag_base + 2 * column + second, where.set, where.bank, chunk);
+  endfunction
+
+  // Each set holds four lines of which one is freed by each done pulse, in
+  // the order of their columns. After a pulse the first new line must take
+  // the freed way and the second must find none. Kept lines are read with
+  // their own column, so the reads add no pin. Per set this counts 12
+  // misses, 14 hits and 8 fills not installed.
+  task automatic check_releases(column_set_t sets [$], pinned_line_t lines [$], int tag_base, string what);
+    int per_set;
+
+    per_set = lines.size() / sets.size();
+    for (int column = 0; column < SLOTS; column++) begin
+      pulse_draw_done(4'(1 << column));
+
+      // One new line per set
+      foreach (sets[i]) begin
+        plan_read(probe_line(tag_base, column, 0, sets[i], column), column, 1'b1,
+                  "first line after the pulse");
+      end
+      check_planned($sformatf("%s, column %0d freed", what, column));
+
+      // Second line, first line and the old lines
+      foreach (sets[i]) begin
+        plan_read(probe_line(tag_base, column, 1, sets[i], i % 4), column, 1'b1,
+                  "second line after the pulse");
+        plan_read(probe_line(tag_base, column, 0, sets[i], column ^ 1), column, 1'b0,
+                  "first line after the pulse, installed");
+        for (int j = i * per_set; j < (i + 1) * per_set; j++) begin
+          if (lines[j].column > column) begin
+            plan_read(lines[j].addr ^ 36'd2, lines[j].column, 1'b0, "line still pinned");
+          end else if (lines[j].column == column) begin
+            plan_read(lines[j].addr ^ 36'd3, column, 1'b1, "line freed by the pulse");
+          end
+        end
+      end
+      check_planned($sformatf("%s, column %0d refilled", what, column));
+    end
+
+    // New lines kept to the end
+    foreach (sets[i]) begin
+      for (int column = 0; column < SLOTS; column++) begin
+        plan_read(probe_line(tag_base, column, 0, sets[i], column ^ 2), column, 1'b0,
+                  "first line of a column, kept to the end");
+      end
+    end
+    check_planned($sformatf("%s, lines kept", what));
+  endtask
+
+  // ==========================================================================
   // Test: workload and figures
   // ==========================================================================
 
@@ -871,8 +980,10 @@ module l15_tb;
                      fill_rate));
     end
 
+    // The ports can want 64 lines at once, more than the tables hold, so
+    // this phase may replay.
     measure_fill_rate(CORES, 48, 1, 'h4000, fill_rate_single);
-    check_deltas("single chunk fill phase", 0, CORES * 48, 0, 0, -1, 0);
+    check_deltas("single chunk fill phase", 0, CORES * 48, 0, -1, -1, 0);
     $display("FIGURE fills_per_cycle_one_chunk %0.3f", fill_rate_single);
     if (fill_rate_single < 0.495) begin
       fail($sformatf("line fills at %0.3f per cycle with one chunk per line", fill_rate_single));
@@ -997,6 +1108,127 @@ module l15_tb;
   // Test: merges and replays
   // ==========================================================================
 
+  // Four sets of four lines, one line for each entry of a bank and the rest
+  // loaded beforehand. Core c reads entry line i when i / 8 equals
+  // (c + round) % 2, at chunk (i + c + round / 2) % 4, so the eight rounds
+  // put every core and chunk into every entry. The slots of a line's targets
+  // differ; the highest one is its column.
+  task automatic entry_round(int bank, int round);
+    column_set_t  sets    [$];
+    pinned_line_t lines   [$];
+    column_set_t  where;
+    pinned_line_t line;
+    int           targets [CORES][$];
+    int           leader;
+    int           slot;
+    int           chunk;
+    int           rank;
+
+    for (int q = 0; q < 4; q++) begin
+      where.bank = bank;
+      where.set  = (5 * round + 16 * q + 3 * bank) % SETS;
+      sets.push_back(where);
+      for (int j = 0; j < 4; j++) begin
+        line.addr   = chunk_addr('h3_0000 + 'h100 * bank + 'h10 * round + 4 * q + j, where.set, bank, 0);
+        line.column = (j + q + round + bank) % 4;
+        lines.push_back(line);
+      end
+    end
+
+    // Lines beyond the last entry
+    l2_defaults();
+    core_pace(0, 1);
+    for (int i = MSHR_ENTRIES; i < lines.size(); i++) begin
+      plan_read(lines[i].addr, lines[i].column, 1'b1, "line beside the entries");
+    end
+    check_planned("lines beside the entries");
+
+    // Entries allocated in order, then the merges
+    l2_hold_r = 1'b1;
+    for (int group = 0; group < 2; group++) begin
+      leader = (round + group) % CORES;
+      for (int i = 8 * group; i < 8 * group + 8 && i < MSHR_ENTRIES; i++) begin
+        for (int core = 0; core < CORES; core++) begin
+          if (group == (core + round) % 2) begin
+            rank  = (core / 2 + i + round) % 4;
+            chunk = (i + core + round / 2) % 4;
+            slot  = rank == 0 ? lines[i].column : pick(rng, 0, lines[i].column);
+            if (core == leader) begin
+              send(core, lines[i].addr + 36'(chunk), slot);
+            end else begin
+              targets[core].push_back(i);
+              targets[core].push_back(chunk);
+              targets[core].push_back(slot);
+            end
+          end
+        end
+      end
+      for (int i = 8 * group; i < 8 * group + 8 && i < MSHR_ENTRIES; i++) begin
+        wait_ar(lines[i].addr, 1, 400, "allocation in order");
+      end
+    end
+    for (int core = 0; core < CORES; core++) begin
+      for (int k = 0; k < targets[core].size(); k += 3) begin
+        send(core, lines[targets[core][k]].addr + 36'(targets[core][k + 1]), targets[core][k + 2]);
+      end
+    end
+    while (!cores_sent()) begin
+      step();
+    end
+    step(30);
+
+    // Fills in order, shuffled or newest first
+    l2_order       = round % 3 == 0 ? 0 : (round % 3 == 1 ? 2 : 4);
+    l2_latency_min = 1;
+    l2_latency_max = 6;
+    l2_hold_r      = 1'b0;
+    drain("every entry");
+    foreach (lines[i]) begin
+      if (ar_count(lines[i].addr) != 1) begin
+        fail($sformatf("bank %0d round %0d: line %0d fetched %0d times", bank, round, i, ar_count(lines[i].addr)));
+      end
+    end
+    l2_defaults();
+    check_releases(sets, lines, 'h3_8000 + 'h100 * bank + 'h10 * round,
+                   $sformatf("bank %0d entries, round %0d", bank, round));
+    pulse_draw_done(4'b1111);
+  endtask
+
+  // Four one-chunk lines per entry fill every table; their last beats then
+  // come one a cycle, faster than the fill queue empties, so many lines park.
+  // Each round ends IDs one bit apart next to each other, for another bit,
+  // and a third of the lines carry an L2 error.
+  task automatic park_storm(int round);
+    logic [35:0] addr;
+    longint      parked;
+    int          chunk;
+
+    l2_defaults();
+    l2_hold_r      = 1'b1;
+    l2_order       = 5;
+    l2_last_rotate = round;
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    core_pace(0, 0);
+    for (int i = 0; i < 4 * MSHR_ENTRIES; i++) begin
+      chunk = 2 + (i / 4 + round) % 2;
+      addr  = chunk_addr('h3_F000 + 'h100 * round + i, (i / 4 + 16 * round) % SETS, i % 4, chunk);
+      model.set_poison(line_of(addr), (i / 4 + round) % 3 == 0);
+      send(i / 8, addr, 3);
+    end
+    wait_bursts(4 * MSHR_ENTRIES, 600, "lines for the parking storm");
+    parked = rready_low_cycles;
+    l2_hold_r = 1'b0;
+    drain("parking storm");
+    parked = rready_low_cycles - parked;
+    note($sformatf("parking storm %0d: RREADY low for %0d cycles", round, parked));
+    if (parked < MSHR_ENTRIES) begin
+      fail($sformatf("parking storm %0d: only %0d lines parked", round, parked));
+    end
+    pulse_draw_done(4'b1000);
+    l2_defaults();
+  endtask
+
   task automatic test_merge();
     longint      first_cycle;
     longint      last_cycle;
@@ -1008,6 +1240,7 @@ module l15_tb;
     int          seen;
     longint      fill_cycle;
     logic [35:0] line_x;
+    int          twice;
 
     // Whole-line misses beside hits
     core_pace(0, 0);
@@ -1081,66 +1314,88 @@ module l15_tb;
     log_responses = 1'b0;
     pulse_draw_done(4'b0011);
 
-    // Full table and replay queue
-    l2_defaults();
-    l2_hold_r = 1'b1;
-    mark_counters();
-    responses_before = total_responses;
-    for (int core = 0; core < CORES; core++) begin
-      for (int i = 0; i < 8; i++) begin
-        send(core, chunk_addr('h700 + core, i * 8 + core, 2, i % 4), 2);
+    // Full table and replay queue in every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      l2_defaults();
+      l2_hold_r = 1'b1;
+      mark_counters();
+      responses_before = total_responses;
+      for (int core = 0; core < CORES; core++) begin
+        for (int i = 0; i < 8; i++) begin
+          send(core, chunk_addr('h700 + 'h10 * bank + core, i * 8 + core, bank, i % 4), 2);
+        end
       end
+      step(300);
+      if (l2_open_bursts != MSHR_ENTRIES) begin
+        fail($sformatf("full table in bank %0d: %0d lines fetched, expected all %0d entries", bank,
+                       l2_open_bursts, MSHR_ENTRIES));
+      end
+      reg_expect(REG_STATUS, 32'h0000_0010 | (32'd1 << bank), $sformatf("STATUS with bank %0d full", bank));
+      check_deltas("full table", 0, MSHR_ENTRIES, 0, REPLAY_DEPTH, 0, 0);
+      step(200);
+      check_deltas("full table, still held", 0, 0, 0, 0, 0, 0);
+      if (total_responses != responses_before) begin
+        fail("responses while every fill was held");
+      end
+      l2_latency_min = 1;
+      l2_latency_max = 20;
+      l2_order       = 2;
+      l2_hold_r      = 1'b0;
+      drain("full table");
+      check_deltas("full table drained", 0, 64 - MSHR_ENTRIES, 0, -1, 0, 0);
+      pulse_draw_done(4'b0100);
     end
-    step(300);
-    if (l2_open_bursts != MSHR_ENTRIES) begin
-      fail($sformatf("full table: %0d lines fetched, expected all %0d entries", l2_open_bursts, MSHR_ENTRIES));
-    end
-    reg_expect(REG_STATUS, 32'h0000_0014, "STATUS with bank 2 full");
-    check_deltas("full table", 0, MSHR_ENTRIES, 0, REPLAY_DEPTH, 0, 0);
-    step(200);
-    check_deltas("full table, still held", 0, 0, 0, 0, 0, 0);
-    if (total_responses != responses_before) begin
-      fail("responses while every fill was held");
-    end
-    l2_latency_min = 1;
-    l2_latency_max = 20;
-    l2_order       = 2;
-    l2_hold_r      = 1'b0;
-    drain("full table");
-    check_deltas("full table drained", 0, 64 - MSHR_ENTRIES, 0, -1, 0, 0);
     if (MSHR_ENTRIES < 8 || MSHR_ENTRIES > 16) begin
       fail($sformatf("MSHR_ENTRIES %0d outside 8 to 16", MSHR_ENTRIES));
     end
-    pulse_draw_done(4'b0100);
 
-    // Same chunk under two tags
-    l2_defaults();
-    l2_hold_r = 1'b1;
-    log_responses = 1'b1;
-    response_log.delete();
-    line_x = chunk_addr('h720, 5, 3, 0);
-    send(0, line_x, 0, 11);
-    send(0, line_x, 0, 12);
-    for (int core = 1; core < CORES; core++) begin
-      send(core, line_x, 0);
-    end
-    step(80);
-    l2_hold_r = 1'b0;
-    drain("same chunk twice");
-    check_deltas("same chunk twice", 1, 1, 7, 1, 0, 0);
-    fill_cycle = -1;
-    foreach (response_log[i]) begin
-      if (response_log[i].core != 0 || response_log[i].tag == 11) begin
-        if (fill_cycle < 0) begin
-          fill_cycle = response_log[i].response_cycle;
-        end else if (response_log[i].response_cycle != fill_cycle) begin
-          fail($sformatf("core %0d took its chunk of a shared fill %0d cycles after the first core",
-                         response_log[i].core, response_log[i].response_cycle - fill_cycle));
+    // Same chunk under two tags, from a different core each time
+    for (int bank = 0; bank < BANKS; bank++) begin
+      twice = (3 * bank + 1) % CORES;
+      l2_defaults();
+      l2_hold_r = 1'b1;
+      mark_counters();
+      log_responses = 1'b1;
+      response_log.delete();
+      line_x = chunk_addr('h720 + bank, 5 + 9 * bank, bank, bank);
+      send(twice, line_x, bank, 11);
+      send(twice, line_x, bank, 12);
+      for (int core = 0; core < CORES; core++) begin
+        if (core != twice) begin
+          send(core, line_x, bank);
         end
       end
+      step(80);
+      l2_hold_r = 1'b0;
+      drain("same chunk twice");
+      check_deltas("same chunk twice", 1, 1, 7, 1, 0, 0);
+      fill_cycle = -1;
+      foreach (response_log[i]) begin
+        if (response_log[i].core != twice || response_log[i].tag == 11) begin
+          if (fill_cycle < 0) begin
+            fill_cycle = response_log[i].response_cycle;
+          end else if (response_log[i].response_cycle != fill_cycle) begin
+            fail($sformatf("core %0d took its chunk of a shared fill %0d cycles after the first core",
+                           response_log[i].core, response_log[i].response_cycle - fill_cycle));
+          end
+        end
+      end
+      log_responses = 1'b0;
+      pulse_draw_done(4'(1 << bank));
     end
-    log_responses = 1'b0;
-    pulse_draw_done(4'b0001);
+
+    // Every entry of every bank with many fields, then lines parked in the
+    // fill buffer
+    mark_counters();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int round = 0; round < 8; round++) begin
+        entry_round(bank, round);
+      end
+    end
+    check_deltas("every entry and field", 14 * 4 * 32, 64 * 32, 3 * MSHR_ENTRIES * 32, 0, 8 * 4 * 32, 0);
+    for (int round = 0; round < 6; round++) begin
+      park_storm(round);
+    end
     check_invariants("merges and replays");
   endtask
 
@@ -1274,6 +1529,123 @@ module l15_tb;
   // ==========================================================================
   // Test: pins
   // ==========================================================================
+
+  // Column of the line loaded into a way. Neighbour sets, one address bit
+  // apart, never give a way the same column.
+  function automatic int census_column(int set, int way, int pass);
+    logic [5:0] bits;
+    logic [1:0] code;
+    logic [1:0] flip [3];
+    bits = set[5:0];
+    code = {^(bits & 6'b101010), ^(bits & 6'b010101)};
+    flip = '{2'd0, 2'd3, 2'd1};
+    return int'(2'(way) ^ code ^ flip[pass]);
+  endfunction
+
+  // Every way of every set in every bank, pinned and freed column by column.
+  // Only the first pass clears the pins with done pulses; the later two start
+  // from an invalidate alone, while every way is still pinned for its column
+  // of the pass before. Each way gets a lower column than before in one of
+  // them, so a pin that the invalidate left behind holds its line too long.
+  task automatic pin_census(int pass);
+    column_set_t  sets  [$];
+    pinned_line_t lines [$];
+    column_set_t  where;
+    pinned_line_t line;
+    int           count;
+
+    reg_write(REG_INVALIDATE, 32'd1);
+    if (pass == 0) begin
+      pulse_draw_done(4'b1111);
+    end
+    mark_counters();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < SETS; set++) begin
+        where.bank = bank;
+        where.set  = set;
+        sets.push_back(where);
+        for (int way = 0; way < WAYS; way++) begin
+          line.addr   = chunk_addr('h2_0000 + 'h100 * pass + way, set, bank, (set + way) % 4);
+          line.column = census_column(set, way, pass);
+          lines.push_back(line);
+        end
+      end
+    end
+
+    // Loads into the free ways in order
+    for (int way = 0; way < WAYS; way++) begin
+      foreach (sets[i]) begin
+        plan_read(lines[i * WAYS + way].addr, lines[i * WAYS + way].column, 1'b1, "load");
+      end
+      check_planned($sformatf("census %0d, loads of way %0d", pass, way));
+    end
+
+    check_releases(sets, lines, 'h2_0000 + 'h100 * pass + 'h10, $sformatf("census %0d", pass));
+    count = sets.size();
+    check_deltas($sformatf("census %0d", pass), 14 * count, 4 * count + 12 * count, 0, -1, 8 * count, 0);
+  endtask
+
+  // A hit on the only free way of a set meets a fill to that set, before,
+  // in or after the cycle in which the fill picks its victim. Either the
+  // fill replaced the line and the request misses, or the hit pinned the
+  // line and the fill finds no way. A line that was hit is never replaced.
+  task automatic hit_beside_fill();
+    logic [35:0] kept [3];
+    logic [35:0] target;
+    logic [35:0] fill;
+    int          set;
+    int          fetches;
+    int          outcomes [2];
+    bit          was_hit;
+
+    reg_write(REG_INVALIDATE, 32'd1);
+    pulse_draw_done(4'b1111);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      outcomes = '{0, 0};
+      for (int offset = 0; offset < 8; offset++) begin
+        // Three ways kept, one freed
+        set = (8 * offset + 3 * bank + 1) % SETS;
+        for (int way = 0; way < 3; way++) begin
+          kept[way] = chunk_addr('h2_8000 + way, set, bank, way);
+          plan_read(kept[way], 2, 1'b1, "line kept by slot 2");
+        end
+        target = chunk_addr('h2_8003, set, bank, 3);
+        fill   = chunk_addr('h2_8004 + offset, set, bank, 0);
+        plan_read(target, 3, 1'b1, "line to be freed");
+        check_planned("set beside a fill");
+        pulse_draw_done(4'b1000);
+
+        // Fill released, hit some cycles later
+        l2_hold_r      = 1'b1;
+        l2_latency_min = 1;
+        l2_latency_max = 1;
+        send(bank, fill, 1);
+        wait_ar(fill, 1, 200, "fill beside a hit");
+        step(4);
+        l2_hold_r = 1'b0;
+        step(offset);
+        fetches = ar_count(target);
+        send(bank + 4, target ^ 36'd1, 2);
+        drain("hit beside a fill");
+        was_hit = ar_count(target) == fetches;
+        outcomes[was_hit]++;
+
+        // Both lines agree with the outcome
+        plan_read(target ^ 36'd2, 2, !was_hit, was_hit ? "line hit beside a fill" : "line replaced before the hit");
+        plan_read(fill ^ 36'd1, 1, was_hit, was_hit ? "fill after the hit" : "fill before the hit");
+        for (int way = 0; way < 3; way++) begin
+          plan_read(kept[way] ^ 36'd1, 2, 1'b0, "line kept by slot 2");
+        end
+        check_planned($sformatf("hit %0d cycles after the fill was released", offset));
+        pulse_draw_done(4'b0110);
+        l2_defaults();
+      end
+      if (outcomes[0] == 0 || outcomes[1] == 0) begin
+        fail($sformatf("bank %0d: %0d hits were replaced and %0d kept, expected both cases", bank,
+                       outcomes[0], outcomes[1]));
+      end
+    end
+  endtask
 
   task automatic test_pins();
     logic [35:0] a;
@@ -1427,6 +1799,12 @@ module l15_tb;
     expect_hit(5, z + 1, 0, "installed after invalidate cleared the pins");
     check_deltas("invalidate clears pins", 1, 1, 0, 0, 0, 0);
     pulse_draw_done(4'b0001);
+
+    hit_beside_fill();
+    for (int pass = 0; pass < 3; pass++) begin
+      pin_census(pass);
+    end
+    pulse_draw_done(4'b1111);
     check_invariants("pins");
   endtask
 
@@ -1554,7 +1932,10 @@ module l15_tb;
     return -1;
   endfunction
 
-  task automatic test_starvation();
+  // A hit from the given bank to the given port is ready from 4 cycles
+  // before a fill of four chunks starts there to 9 cycles after, over the
+  // chosen trials; a fill of three chunks follows.
+  task automatic starve_port(int port, int hit_bank, int first_trial, int last_trial);
     logic [35:0] hit_line;
     logic [35:0] line_a;
     logic [35:0] line_b;
@@ -1564,28 +1945,33 @@ module l15_tb;
     longint      hit_ready;
     longint      hit_response;
     longint      delay_to_a;
-    longint      first_response [2];
     int          offset;
+    int          tag_base;
     bit          port_busy;
+    string       trial_name;
 
     core_pace(0, 0);
-    hit_line = chunk_addr('h1300, 40, 3, 0);
-    expect_miss(0, hit_line, 0, "hit line");
+    tag_base = 'h1_0000 + 'h400 * port + 'h100 * hit_bank;
+    hit_line = chunk_addr(tag_base, 40, hit_bank, 0);
+    expect_miss(port, hit_line, 0, "hit line");
     log_responses = 1'b1;
     delay_to_a    = -1;
 
-    for (int trial = -1; trial < 14; trial++) begin
-      line_a = chunk_addr('h1310 + trial + 1, 41 + trial + 1, 0, 0);
-      line_b = chunk_addr('h1330 + trial + 1, 41 + trial + 1, 1, 0);
+    for (int trial = -1; trial <= last_trial; trial++) begin
+      if (trial >= 0 && trial < first_trial) begin
+        continue;
+      end
+      line_a = chunk_addr(tag_base + 'h10 + trial + 1, 41 + trial + 1, (hit_bank + 1) % 4, 0);
+      line_b = chunk_addr(tag_base + 'h30 + trial + 1, 41 + trial + 1, (hit_bank + 2) % 4, 0);
       l2_hold_r      = 1'b1;
       l2_order       = 0;
       l2_latency_min = 1;
       l2_latency_max = 1;
       for (int chunk = 0; chunk < 4; chunk++) begin
-        send(0, line_a + 36'(chunk), 1);
+        send(port, line_a + 36'(chunk), 1);
       end
       for (int chunk = 0; chunk < 3; chunk++) begin
-        send(0, line_b + 36'(chunk), 1);
+        send(port, line_b + 36'(chunk), 1);
       end
       wait_bursts(2, 300, "starvation setup");
       step(30);
@@ -1601,17 +1987,18 @@ module l15_tb;
             delay_to_a = response_log[i].response_cycle - release_cycle;
           end
         end
-        note($sformatf("a held fill reaches port 0 %0d cycles after release", delay_to_a));
+        if (port == 0 && hit_bank == 3) begin
+          note($sformatf("a held fill reaches port 0 %0d cycles after release", delay_to_a));
+        end
         continue;
       end
 
-      // The hit is ready from 4 cycles before line A starts to 9 cycles after.
       offset = int'(delay_to_a) - HIT_LATENCY - 4 + trial;
       l2_hold_r = 1'b0;
       if (offset > 0) begin
         step(offset);
       end
-      send(0, hit_line + 36'(trial % 4), 0);
+      send(port, hit_line + 36'(trial % 4), 0);
       drain("starvation trial");
 
       a_start      = 0;
@@ -1631,30 +2018,51 @@ module l15_tb;
         end
       end
 
+      trial_name = $sformatf("starvation port %0d bank %0d trial %0d", port, hit_bank, trial);
       if (hit_response - hit_ready > STARVE_LIMIT + 3) begin
-        fail($sformatf("starvation trial %0d: hit waited %0d cycles behind fills", trial,
-                       hit_response - hit_ready));
+        fail($sformatf("%s: hit waited %0d cycles behind fills", trial_name, hit_response - hit_ready));
       end
       if (b_start >= hit_ready + STARVE_LIMIT && b_start < hit_response) begin
-        fail($sformatf("starvation trial %0d: line B started %0d cycles after the hit was ready, after it had lost %0d cycles (hit sent at %0d)",
-                       trial, b_start - hit_ready, STARVE_LIMIT, hit_response - hit_ready));
+        fail($sformatf("%s: line B started %0d cycles after the hit was ready, after it had lost %0d cycles (hit sent at %0d)",
+                       trial_name, b_start - hit_ready, STARVE_LIMIT, hit_response - hit_ready));
       end
       if (a_start >= hit_ready + STARVE_LIMIT && a_start < hit_response) begin
-        fail($sformatf("starvation trial %0d: line A started after the hit claimed the port", trial));
+        fail($sformatf("%s: line A started after the hit claimed the port", trial_name));
       end
       for (longint t = hit_ready; t < hit_response; t++) begin
         port_busy = 1'b0;
         foreach (response_log[i]) begin
-          if (response_log[i].core == 0 && response_log[i].response_cycle == t) begin
+          if (response_log[i].core == port && response_log[i].response_cycle == t) begin
             port_busy = 1'b1;
           end
         end
         if (!port_busy) begin
-          fail($sformatf("starvation trial %0d: port 0 idle at +%0d while the hit waited", trial, t - hit_ready));
+          fail($sformatf("%s: port idle at +%0d while the hit waited", trial_name, t - hit_ready));
         end
       end
     end
+    log_responses = 1'b0;
+    l2_defaults();
+    pulse_draw_done(4'b0011);
+  endtask
+
+  task automatic test_starvation();
+    longint first_response [2];
+
+    // Every port claimed from every bank; the full sweep once per port
+    for (int port = 0; port < CORES; port++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank == (port + 3) % 4) begin
+          starve_port(port, bank, 0, 13);
+        end else begin
+          starve_port(port, bank, 2, 6);
+        end
+      end
+    end
+
     // Two lines waiting on two ports
+    core_pace(0, 0);
+    log_responses = 1'b1;
     hold_lines('{chunk_addr('h1360, 60, 0, 0), chunk_addr('h1361, 60, 0, 0), chunk_addr('h1362, 60, 0, 0),
                  chunk_addr('h1363, 60, 0, 0)}, '{4, 4, 1, 1}, '{0, 1, 2, 2});
     for (int core = 0; core < 2; core++) begin

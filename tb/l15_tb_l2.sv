@@ -136,8 +136,17 @@ module l15_tb_l2
     return bursts[index].ready_cycle <= cycle;
   endfunction
 
+  // Last beats of order 5 go by ID rotated right by l2_last_rotate bits, so
+  // IDs that differ in one chosen bit end next to each other.
+  function automatic int last_key(logic [5:0] id);
+    logic [11:0] twice;
+    twice = {id, id} >> l2_last_rotate;
+    return int'(twice[5:0]);
+  endfunction
+
   // Beat order: 0 in order, 1 round robin over bursts, 2 any burst and beat,
-  // 3 any burst but whole bursts, 4 newest burst first.
+  // 3 any burst but whole bursts, 4 newest burst first, 5 every first beat
+  // before any last beat, so that lines end one a cycle.
   function automatic int choose_burst();
     int count;
     int start;
@@ -170,6 +179,20 @@ module l15_tb_l2
             return i;
           end
         end
+      end
+      5: begin
+        for (int i = 0; i < count; i++) begin
+          if (bursts[i].beat == 0 && eligible(i)) begin
+            return i;
+          end
+        end
+        index = -1;
+        for (int i = 0; i < count; i++) begin
+          if (eligible(i) && (index < 0 || last_key(bursts[i].id) < last_key(bursts[index].id))) begin
+            index = i;
+          end
+        end
+        return index;
       end
       default: begin
         if (l2_order == 3) begin

@@ -117,6 +117,7 @@ package l15_tb_pkg;
   int               l2_gap_pct         = 0;
   int               l2_order           = 0;
   int               l2_error_pct       = 0;
+  int               l2_last_rotate     = 0;
   bit               l2_hold_ar         = 1'b0;
   bit               l2_hold_r          = 1'b0;
 

@@ -202,5 +202,6 @@ for it and are settled in the specification as shown.
      - serious
      - Each port loads 8 credits at reset (``RSP_CREDITS``). Each core has 8
        response entries and pulses credit only when it frees one.
-     - ``reset_core`` and ``random``, whose bench cores hold 8 entries and
+     - ``starve``, which checks that a port takes exactly 8 requests without
+       a credit return, and every run, whose bench cores hold 8 entries and
        flag a response that finds none free

@@ -31,14 +31,23 @@ help:
 # Checks of every landing
 # ----------------------------------------------------------------------------
 
-# The sign-off's function checks at both levels, the bank flow through
-# global placement with its layout check, the equivalence of that netlist,
-# and the early constraint checks of both levels.
-test: function ci equivalence early
+# The sign-off's function checks at both levels (bench, coverage, mutants),
+# the bank flow through global placement with its layout check, the
+# equivalence of that netlist, the early constraint checks of both levels,
+# and the project's own checks on their broken cases.
+test: function ci equivalence early own-checks-bad
+
+# Both levels run side by side, each on its own cores and folder.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 function:
-	$(SIGNOFF) run signoff/l15_bank.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_l15_bank
-	$(SIGNOFF) run signoff/l15.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_l15
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/l15_bank.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	    --out build/signoff/ci_l15_bank > build/signoff/ci_l15_bank.log 2>&1 & bank=$$!; \
+	$(SIGNOFF) run signoff/l15.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/ci_l15; top=$$?; \
+	wait $$bank; bank=$$?; \
+	cat build/signoff/ci_l15_bank.log; \
+	test $$top -eq 0 -a $$bank -eq 0
 
 early: l15_bank-place_global l15-synth
 	$(SIGNOFF) run signoff/l15_bank.toml --early build/l15_bank/3_3_place_global.def -j $(THREADS) --out build/signoff/early_l15_bank

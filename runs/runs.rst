@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+Each row below is a run that decided something, with its record beside this
+file; slacks are the sign-off's where it ran, else the flow's own reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - ``l15_bank``
+     - placement
+     - +85.1 ps
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - 228.96 x 88.02 um
+   * - 001
+     - ``l15``
+     - placement
+     - -67.4 ps
+     - -2.26 ns
+     - not repaired
+     - not routed
+     - not run
+     - 478.66 x 228.15 um
+   * - 002
+     - ``l15_bank``
+     - sign-off, timing and layout
+     - +43.2 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 239.33 x 88.02 um
+   * - 003
+     - ``l15_bank``
+     - sign-off, whole
+     - +57.0 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 004
+     - ``l15``
+     - clock tree
+     - -211.1 ps
+     - -39.5 ns
+     - +1.7 ps
+     - not routed
+     - not run
+     - 475.20 x 228.15 um
+   * - 005
+     - ``l15``
+     - global route
+     - -83.0 ps
+     - -5.72 ns
+     - +1.3 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um

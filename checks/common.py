@@ -193,14 +193,14 @@ class Inputs:
 
     def netlist(self, level):
         if self.data == "final":
-            return require(self.signoff_folder(level) / "OUT/layout/final.v", f"{level} final netlist")
+            return require(self.signoff_folder(level) / "layout/final.v", f"{level} final netlist")
         if self.data == "placed":
             return self.export_placed(level)[0]
         return require(self.case_file(f"{level}.v") or self.cases[0] / f"{level}.v", f"{level} netlist")
 
     def spef(self, level, corner):
         if self.data == "final":
-            folder = self.signoff_folder(level) / "OUT/parasitics"
+            folder = self.signoff_folder(level) / "parasitics"
             for name in CORNER_NAMES[corner]:
                 if (folder / f"{name}.spef").is_file():
                     return require(folder / f"{name}.spef", f"{level} {corner} parasitics")

@@ -73,6 +73,10 @@ def rails(path):
             if drop is None:
                 drop = values.get("value", values.get("measured"))
             if drop is None:
+                # The item's text opens with the drop, as in '0.464 % (at most 0.6)'
+                match = re.match(r"\s*([0-9.]+)\s*%", str(item.get("text", "")) if isinstance(item, dict) else "")
+                drop = float(match.group(1)) if match else None
+            if drop is None:
                 raise common.CheckError(f"{path}: ir item {name} gives no drop in percent ({sorted(values)})")
             per_rail[name.split("/")[-1]] = drop
 

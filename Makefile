@@ -17,7 +17,7 @@ include model/murphi/model.mk
 SIGNOFF := signoff
 LEVELS  := l15_bank l15
 
-.PHONY: help test function early signoff signoff-l15_bank signoff-l15
+.PHONY: help test function early signoff signoff-l15_bank signoff-l15 pictures
 
 help:
 	@echo "make test        checks of every landing (about 20 minutes)"
@@ -64,3 +64,11 @@ signoff-l15: signoff-l15_bank
 	$(SIGNOFF) run signoff/l15.toml -j $(THREADS)
 
 signoff: signoff-l15 own-checks
+
+# ----------------------------------------------------------------------------
+# Pictures of the routed levels for the documents
+# ----------------------------------------------------------------------------
+
+pictures:
+	LEVEL=l15 STAGE=6_final RESOLUTION=0.4 IMAGE=doc/images/l15_routed.png $(VIEWER) flow/scripts/image.tcl
+	LEVEL=l15_bank STAGE=6_final RESOLUTION=0.2 IMAGE=doc/images/l15_bank_routed.png $(VIEWER) flow/scripts/image.tcl

@@ -18,7 +18,14 @@ if {$level eq "l15"} {
 }
 read_def build/$level/$::env(STAGE).def
 
-save_image -resolution [expr {$level eq "l15" ? 0.15 : 0.1}] \
+# RESOLUTION in um a pixel; the committed pictures use a coarser one.
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+} else {
+    set resolution [expr {$level eq "l15" ? 0.15 : 0.1}]
+}
+
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \

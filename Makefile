@@ -26,6 +26,7 @@ help:
 	@echo "make bank        bank partition through placement"
 	@echo "make top-placed  both levels through placement"
 	@echo "make signoff     both levels to GDS, then the sign-off and own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # ----------------------------------------------------------------------------
 # Checks of every landing
@@ -57,10 +58,12 @@ early: l15_bank-place_global l15-synth
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff-l15_bank:
+# Each level is rebuilt from its sources to GDS first; the top's check of
+# levels reads the bank's run.
+signoff-l15_bank: bank-routed
 	$(SIGNOFF) run signoff/l15_bank.toml -j $(THREADS)
 
-signoff-l15: signoff-l15_bank
+signoff-l15: signoff-l15_bank top-routed
 	$(SIGNOFF) run signoff/l15.toml -j $(THREADS)
 
 signoff: signoff-l15 own-checks

@@ -125,6 +125,10 @@ $(eval $(call pnr_stages,l15,$(BUILD)/l15_bank/stamps/views.done))
 $(eval $(call route_stages,l15_bank,))
 $(eval $(call route_stages,l15,$(BUILD)/l15_bank/6_final.gds))
 
+# Feed points of the chip's bumps on the top's M9 straps, in the form of the
+# sign-off's power.sources.
+$(eval $(call stage,l15,bumps,final,flow/scripts/bumps.tcl,LEVEL=l15 OUTPUT=$(BUILD)/l15/reports/bumps.toml $(VIEWER) flow/scripts/bumps.tcl))
+
 # The top's floorplan reads the bank's views, and its GDS holds the bank's.
 $(BUILD)/l15/stamps/floorplan.inputs: $(BUILD)/l15_bank/stamps/views.done
 $(BUILD)/l15/stamps/gds.inputs: $(BUILD)/l15_bank/stamps/gds.done
@@ -204,8 +208,11 @@ check-bad-case: $(KIT)
 # Groups
 # ----------------------------------------------------------------------------
 
-.PHONY: ci bank bank-placed top-placed
+.PHONY: ci bank bank-placed top-placed bank-routed top-routed handoff
 ci: l15_bank-place_global l15_bank-check check-bad-case
 bank: l15_bank-report
 bank-placed: l15_bank-report l15_bank-views
 top-placed: bank-placed l15-report
+bank-routed: l15_bank-gds l15_bank-views l15_bank-sdc
+top-routed: bank-routed l15-gds l15-views l15-sdc l15-bumps
+handoff: l15_bank-handoff l15-handoff

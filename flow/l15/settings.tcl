@@ -104,5 +104,5 @@ set check(pins) {
               core7_*        bottom   M7      0.75   1.00
               axi_*          right    M6      0.34   0.66
               draw_done*     left     M6      0.34   0.66
-              *              left     M6      0.18   0.34
+              *              left     M6      0.18   0.35
 }

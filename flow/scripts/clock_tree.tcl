@@ -10,6 +10,8 @@ open_stage 3_4_place_detail {slow fast}
 
 estimate_parasitics -placement
 source flow/$level/clock.tcl
+join_load_groups
+detailed_placement
 
 # Port budgets count from the tree's mean arrival, which exists only now.
 set ::clock_tree_built 1
@@ -27,6 +29,7 @@ repair_design \
 repair_timing -setup -setup_margin $margin(clock_tree,setup)
 repair_timing -hold  -hold_margin  $margin(clock_tree,hold) -setup_margin $margin(clock_tree,setup)
 
+join_load_groups
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

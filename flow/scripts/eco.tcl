@@ -52,6 +52,27 @@ if {[llength $misses]} {
     puts "eco: setup, hold and limits are met at both corners"
 }
 
+# ----------------------------------------------------------------------------
+# Limits of constant nets
+# ----------------------------------------------------------------------------
+
+# The repairs pass by the nets that case analysis holds constant, while the
+# sign-off holds them to the slew limit in every mode: at the top, test_mode's
+# inverter drove 31 fF with 0.55 ns. With the case analysis lifted those
+# nets are repaired and routed again; the constraints are then read anew.
+unset_case_analysis [all_inputs]
+extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.constant.rpt
+if {[file size $reports/5_3_eco.constant.rpt]} {
+    puts "eco: limits broken on constant nets, see $reports/5_3_eco.constant.rpt"
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_3_eco.drc.rpt
+}
+read_constraints
+
 detailed_route -check_only -output_drc $reports/5_3_eco.drc.rpt
 set violations [count_markers $reports/5_3_eco.drc.rpt]
 set faults [check_wiring]

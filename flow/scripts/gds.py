@@ -124,7 +124,11 @@ def main():
         copied += shapes.size()
         top.shapes(layout.layer(info.layer, 0)).insert(shapes)
 
-    layout.write(options.out)
+    # Without the time stamps the same layout gives the same file, which the
+    # stage hashes and the sign-off's own records can then follow.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(options.out, save)
     print(f"gds: {top.name}, {len(used & macros)} kinds of cell, {copied} pin shapes copied to drawn metal -> {options.out}")
 
 

@@ -151,6 +151,47 @@ proc macro_instance {master_name pattern} {
     return [lindex $found 0]
 }
 
+# Buffers and inverters outside every placement group whose loads all stand
+# in one group join it, at the middle of their loads. A region keeps other
+# cells out, so the legalizer would otherwise leave them outside its edge:
+# the fill buffer's beat registers met 88 ps of clock slew at the typical
+# corner behind a leaf buffer 47 um away.
+proc join_load_groups {} {
+    set joined 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set group ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $inst} {
+                continue
+            }
+            if {[$load getGroup] eq "NULL" || ($group ne "" && [$load getGroup] ne $group)} {
+                set group ""
+                break
+            }
+            set group [$load getGroup]
+            lappend loads [$load getLocation]
+        }
+        if {$group eq ""} {
+            continue
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap at $loads { lindex $at 0 }]] / double([llength $loads]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap at $loads { lindex $at 1 }]] / double([llength $loads]))}]
+        $inst setLocation $x $y
+        $group addInst $inst
+        incr joined
+    }
+    puts "groups: $joined buffers joined the placement group of their loads"
+}
+
 # Instances of l15_sync and l15_sync_reset, as synthesis listed them.
 proc read_synchronizers {} {
     set ::synchronizers {}

@@ -26,6 +26,7 @@ repair_design \
     -cap_margin  $margin(global_route,cap)
 repair_timing -setup -setup_margin $margin(global_route,setup)
 repair_timing -hold  -hold_margin  $margin(global_route,hold) -setup_margin $margin(global_route,setup)
+join_load_groups
 detailed_placement
 global_route -end_incremental
 

@@ -16,10 +16,10 @@ The routed bank partition is in [doc/images/l15_bank_routed.png](doc/images/l15_
 
 The table gives each target of the specification against the measured
 figure. Bank figures come from the whole sign-off run of `l15_bank` on commit
-ac57aa1, which ended SIGNOFF PASS (runs 003 and its record in
+ac57aa1, which ended SIGNOFF PASS (run 003, recorded in
 `runs/signoff.csv`). Top figures come from the sign-off's timing and layout
-groups on the routed top (run 006, on the tree of commit ac57aa1 with the
-flow changes of runs 004 and 005), which is not a whole run. Bench figures
+groups on the routed top, built with the flow of runs 004 and 005 as
+committed in 6f0d7c1 and later; that is not a whole run. Bench figures
 come from both.
 
 | Target | Limit | `l15_bank` | `l15` | Met |
@@ -32,7 +32,7 @@ come from both.
 | SLVT share of cells | at most 25% | 0% | 13.9% at placement | yes at placement |
 | Partition utilization (cells and macros over the partition) | 53% | 52.9% (227.2 x 88.0 um) | | yes |
 | Plain channels at the top | at most 12 um | | 10.4 um west and centre, 17.1 um beside the fill SRAMs | no |
-| Static IR drop, each rail | 0.6% + 2.4% = 3% | 0.46% | 0.79% | each level, sum not yet checked by script |
+| Static IR drop, each rail | 0.6% + 2.4% = 3% | 0.46% | 0.79%, fed over every top strap, not from bumps | bank only |
 | Hit latency, pin to pin | at most 8 cycles | 6 | 6 | yes |
 | Sustained hits over all banks | at least 4.0 a cycle | 4.000 | 4.000 | yes |
 | Sustained line fills | at least 0.5 a cycle | 0.500 | 0.500 | yes |

@@ -19,7 +19,7 @@ figure. Bank figures come from the whole sign-off run of `l15_bank` on commit
 ac57aa1, which ended SIGNOFF PASS (run 003, recorded in
 `runs/signoff.csv`). Top figures come from the sign-off's timing and layout
 groups on the routed top, built with the flow of runs 004 and 005 as
-committed in 6f0d7c1 and later; that is not a whole run. Bench figures
+committed in 7a1da02; that is not a whole run. Bench figures
 come from both.
 
 | Target | Limit | `l15_bank` | `l15` | Met |

@@ -98,7 +98,7 @@ var
   invalidated_version: array [line_t] of version_t;
   held:                array [slot_t] of array [line_t] of boolean;
 
--- helpers
+-- functions
 
 function replay_count(): 0 .. REPLAY_DEPTH;
 var

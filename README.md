@@ -42,7 +42,9 @@ come from both.
 | Router violations | none | 0 | 0 | yes |
 | Synthesized cells | planned 23,000 and 16,000 | 23,358 | 36,535 (own) | top over its estimate |
 
-The die is 475.2 by 257.0 um (122,145 um2, 1.85:1), with partitions of 227.2
+After the clock and repair fixes of run 006 the top reads -39.3 ps of setup
+and -11.6 ps of hold on the same `axi_rdata` ends, which need a register
+between the pins and the fill SRAMs. The die is 475.2 by 257.0 um (122,145 um2, 1.85:1), with partitions of 227.2
 by 88.0 um (20,001 um2) placed 2x2 around an 81 um spine. Total power on the
 workload is 59.1 mW a partition and 35.7 mW for the top's own logic, at the
 typical corner. SRAM figures rest on typical-only timing views and are

@@ -11,3 +11,58 @@
 if {$level eq "l15"} {
     set_signoff_parts -noise_cures 0
 }
+
+# ----------------------------------------------------------------------------
+# Steps in laypnr's own commands
+# ----------------------------------------------------------------------------
+
+# The flow's scripts call these by what they do; another tool needs only its
+# own version of this file.
+
+# Tree of a level's clocks, with the skew and slew bounds of its settings
+proc build_clock_tree {} {
+    global kit tree
+    clock_tree_synthesis \
+        -root_buf  $kit(clock_root) \
+        -buf_list  $kit(clock_buffers) \
+        -max_skew  $tree(max_skew) \
+        -max_slew  $tree(max_slew)
+}
+
+# Nets that the routers and repairs keep to a range of layers
+proc keep_nets_on_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# Extraction rules for the estimates of the routed stages
+proc use_extraction_rules {} {
+    global kit
+    set_extraction_rules_file $kit(rcx_rules)
+}
+
+# Extraction that the timer takes at once; extract_parasitics alone leaves it
+# without wires (LPN-0014)
+proc extract_for_timing {} {
+    global kit
+    extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
+}
+
+# Rounds of repair on extracted wires, each routed and extracted again
+proc repair_on_routes {setup_margin hold_margin drc_report} {
+    global kit
+    repair_routed_timing \
+        -setup_margin $setup_margin \
+        -hold_margin  $hold_margin \
+        -extract_args [list -ext_model_file $kit(rcx_rules)] \
+        -route_args   [list -output_drc $drc_report]
+}
+
+# The router's checker on the wires as they stand, into a report
+proc check_routes {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+# Opens, dead ends and rings of the wiring, as a count
+proc count_wiring_faults {} {
+    check_wiring
+}

@@ -31,11 +31,7 @@ set trunk   [[[$block findInst [get_name $root]] findITerm Y] getNet]
 # are clocked level with the registers inside the banks. Naming the root's
 # net to the builder would leave the nets behind the clock gates without a
 # tree, so it starts from the clocks as usual.
-clock_tree_synthesis \
-    -root_buf  $kit(clock_root) \
-    -buf_list  $kit(clock_buffers) \
-    -max_skew  $tree(max_skew) \
-    -max_slew  $tree(max_slew)
+build_clock_tree
 
 report_cts -out_file $build/reports/clock_tree.rpt
 
@@ -62,5 +58,5 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3} {
 foreach name [dict keys $trunk_nets] {
     assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers M6-M7 [get_nets [dict keys $trunk_nets]]
+keep_nets_on_layers [get_nets [dict keys $trunk_nets]] M6-M7
 puts "clock: [dict size $trunk_nets] trunk nets to the partitions"

@@ -86,12 +86,16 @@ foreach {name x y orientation} $fill_plan {
 # region, and the logic between its registers follows them in. Strips for
 # each core's port registers under its pins were tried as well: the response
 # multiplexers behind them then lost more than the outputs won.
+# The region spans the fill SRAMs' height only. In the taller spine the
+# strips above and below them are ordinary spine, for the port logic of
+# cores 3 and 7 and the spine registers of banks 1 and 3, where the region
+# had left 17 um gaps with no logic.
 set region_west [expr {$fill_west - $floorplan(fill_region)}]
 set region [odb::dbRegion_create $block fill_axi]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \
-    [expr {round($region_west * $dbu)}] [expr {round($spine_low * $dbu)}] \
-    [expr {round($width * $dbu)}]       [expr {round($spine_high * $dbu)}]
+    [expr {round($region_west * $dbu)}] [expr {round($fill_y * $dbu)}] \
+    [expr {round($width * $dbu)}]       [expr {round(($fill_y + $fill_height) * $dbu)}]
 set group [odb::dbGroup_create $region fill_axi]
 
 # Names are matched without the escapes that the database keeps before

@@ -37,18 +37,21 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 
 # The pin placer offers no slots where a macro touches the edge, though the
-# layer is free above it, so these pins are set by hand: every second track,
-# clear of the straps that come near the edge, nearest the centre of their
-# stretch, in name order.
-#               layer   offset   pitch
+# layer is free above it, so these pins are set by hand: on every second or
+# third track, clear of the straps that come near the edge, nearest the
+# centre of their stretch, in name order. The core pins over the partitions
+# take every third M7 track: at every second, global routing left one-track
+# jogs beside four of them in the row at the edge, where no layer runs east
+# to west over a partition.
+#               layer   offset   pitch   step
 set tracks {
-                M6      {0.016   0.064}
-                M7      {0.016   0.064}
+                M6      {0.016   0.064   2}
+                M7      {0.016   0.064   3}
 }
 
 proc place_row {names layer edge low high} {
     global block dbu die tracks
-    lassign [dict get $tracks $layer] offset pitch
+    lassign [dict get $tracks $layer] offset pitch step
     set upright [expr {$edge in {top bottom}}]
 
     # Stretches taken by straps on this layer that come near the edge. The
@@ -79,7 +82,7 @@ proc place_row {names layer edge low high} {
 
     set clear [expr {round(2 * $pitch * $dbu)}]
     set free {}
-    for {set k [expr {int(ceil(($low - $offset) / $pitch))}]} {$offset + $k * $pitch <= $high} {incr k 2} {
+    for {set k [expr {int(ceil(($low - $offset) / $pitch))}]} {$offset + $k * $pitch <= $high} {incr k $step} {
         set at [expr {round(($offset + $k * $pitch) * $dbu)}]
         set ok 1
         foreach {from to} $taken {
@@ -112,10 +115,10 @@ proc place_row {names layer edge low high} {
 
 # The east end of the spine holds the fill SRAMs and their registers, so the
 # port logic of cores 3 and 7 stands west of them; their pins keep to the
-# west third of their quarter, above that logic.
+# west half of their quarter, above that logic.
 foreach core {0 1 2 3 4 5 6 7} {
     set low  [expr {($core % 4) * $quarter}]
-    set high [expr {$low + ($core % 4 == 3 ? $quarter / 3 : $quarter)}]
+    set high [expr {$low + ($core % 4 == 3 ? $quarter / 2 : $quarter)}]
     place_row [dict get $groups core$core] M7 [expr {$core < 4 ? "top" : "bottom"}] $low $high
 }
 place_row [dict get $groups axi] M6 right $spine_low $spine_high

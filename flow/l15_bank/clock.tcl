@@ -6,10 +6,6 @@
 # One tree from the clk pin drives the registers, the clock gates and the
 # SRAMs' clock pins alike, so that an SRAM is clocked with the flops that
 # feed it and its inputs need no more hold buffers than the kit's 50 ps.
-clock_tree_synthesis \
-    -root_buf  $kit(clock_root) \
-    -buf_list  $kit(clock_buffers) \
-    -max_skew  $tree(max_skew) \
-    -max_slew  $tree(max_slew)
+build_clock_tree
 
 report_cts -out_file $build/reports/clock_tree.rpt

@@ -24,10 +24,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The SRAMs' supply pins are M4 bars across the macro, reached from the M5
-# straps that pass over it.
+# The SRAMs' supply pins are M4 bars across the macro, reached by M5 straps
+# of each SRAM's own grid, placed from its edge. Where a core strap crossed
+# a data SRAM 0.05 um inside its pin edge, each via's M4 pad stood 27 nm
+# from a signal pin and broke the deck's 40 nm rule (M4.S.2, 33 times at
+# u_data3). The SRAM's own straps lie 1.0 to 14.8 um from its west edge,
+# clear of the pin edge in either orientation.
 define_pdn_grid -name data_sram -macro -cells fakeram_256x128 -halo {2 2 2 2}
+add_pdn_stripe -grid data_sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 1.060
 add_pdn_connect -grid data_sram -layers {M4 M5}
+add_pdn_connect -grid data_sram -layers {M5 M6}
 
 # The sign-off draws each SRAM's current at one point in its middle. A tag
 # SRAM is only 6 um tall and 14.6 um wide, so the core straps met it with

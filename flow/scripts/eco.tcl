@@ -11,8 +11,8 @@ open_stage 5_2_route {slow fast}
 
 set reports $build/reports
 file mkdir $reports
-set_extraction_rules_file $kit(rcx_rules)
-extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
+use_extraction_rules
+extract_for_timing
 
 # ----------------------------------------------------------------------------
 # Misses at either corner
@@ -43,13 +43,25 @@ if {[file size $reports/5_3_eco.before.rpt]} {
 # a round that ends worse is taken back.
 if {[llength $misses]} {
     puts "eco: [join $misses {, }]"
-    repair_routed_timing \
-        -setup_margin $margin(eco,setup) \
-        -hold_margin  $margin(eco,hold) \
-        -extract_args [list -ext_model_file $kit(rcx_rules)] \
-        -route_args   [list -output_drc $reports/5_3_eco.drc.rpt]
+    repair_on_routes $margin(eco,setup) $margin(eco,hold) $reports/5_3_eco.drc.rpt
 } else {
     puts "eco: setup, hold and limits are met at both corners"
+}
+
+# Hold ends that the rounds leave, because each cure would cost setup on the
+# same ends, are cured on their own and may take setup below the margin: on
+# the top's ends from axi_rdata into the fill SRAMs the sign-off read setup
+# 18 ps better and hold 7 ps worse than this stage's extraction.
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$hold < $margin(eco,hold)} {
+    puts [format "eco: hold %.1f ps at fast after the rounds" $hold]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $margin(eco,hold) -allow_setup_violations
+    join_load_groups
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_3_eco.drc.rpt
+    extract_for_timing
 }
 
 # ----------------------------------------------------------------------------
@@ -61,7 +73,7 @@ if {[llength $misses]} {
 # inverter drove 31 fF with 0.55 ns. With the case analysis lifted those
 # nets are repaired and routed again; the constraints are then read anew.
 unset_case_analysis [all_inputs]
-extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
+extract_for_timing
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.constant.rpt
 if {[file size $reports/5_3_eco.constant.rpt]} {
     puts "eco: limits broken on constant nets, see $reports/5_3_eco.constant.rpt"
@@ -73,12 +85,12 @@ if {[file size $reports/5_3_eco.constant.rpt]} {
 }
 read_constraints
 
-detailed_route -check_only -output_drc $reports/5_3_eco.drc.rpt
+check_routes $reports/5_3_eco.drc.rpt
 set violations [count_markers $reports/5_3_eco.drc.rpt]
-set faults [check_wiring]
+set faults [count_wiring_faults]
 check_placement -verbose
 
 save_stage 5_3_eco
-extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
+extract_for_timing
 source flow/scripts/verify.tcl
 write_summary 5_3_eco [list router_violations $violations wiring_faults $faults]

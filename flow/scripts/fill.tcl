@@ -19,7 +19,7 @@ check_placement -verbose
 
 # The decaps' M1 must keep clear of the routed wires; the router's checker
 # tells whether they do.
-detailed_route -check_only -output_drc $reports/5_4_fill.drc.rpt
+check_routes $reports/5_4_fill.drc.rpt
 set violations [count_markers $reports/5_4_fill.drc.rpt]
 puts "fill: $violations router violations"
 if {$violations} {

@@ -18,8 +18,8 @@ file mkdir $reports
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
-set faults [check_wiring]
-detailed_route -check_only -output_drc $reports/6_final.drc.rpt
+set faults [count_wiring_faults]
+check_routes $reports/6_final.drc.rpt
 set violations [count_markers $reports/6_final.drc.rpt]
 check_antennas -report_file $reports/6_final.antenna.rpt
 

@@ -33,7 +33,7 @@ the congestion map and the nets named in it.
   of it. The region now starts 10 um west of the west fill SRAM, the AXI port
   buffers join its group, and of the AR side only the output register is in
   it, since the AR queues had drawn 549 nets past the fill SRAMs. The pins of
-  cores 3 and 7 keep to the west third of their quarter, above their logic.
+  cores 3 and 7 keep to the west part of their quarter, above their logic.
 * Pins in line with straps. The top grid stops its M7 straps 2.2 um short of
   the north and south edges, so the pin placer's test for straps that reach
   the edge found none, and pins stood in line with them. The remaining 183

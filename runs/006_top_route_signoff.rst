@@ -43,7 +43,7 @@ SRAMs, or a smaller AXI budget, is needed; the layout cannot close both.
 
    * - Item
      - First routed top
-     - After the group and ECO changes
+     - With the groups and the ECO of constant nets
    * - Setup WNS, SS (flow)
      - -64.7 ps
      - -45.9 ps
@@ -53,16 +53,31 @@ SRAMs, or a smaller AXI budget, is needed; the layout cannot close both.
    * - Hold WNS, FF (sign-off)
      - -3.3 ps
      - -11.6 ps
-   * - Clock pin slew, TT
+   * - Clock pin slew, TT (sign-off)
      - 87.7 ps
-     - see run 007
-   * - Slew limit misses
+     - 36.1 ps
+   * - Slew limit misses (sign-off)
      - 4 pins
-     - see run 007
+     - 4 pins; the ECO's repair of them came after this run
+
+A further change then mended most of the slack. The fill region had spanned
+the spine's whole height, so in the 81 um spine it left 17 um strips above and
+below the fill SRAMs with no logic, which the project's channel check counts
+as plain channels over 12 um, and kept the spine's registers of banks 1 and 3
+and the port logic of cores 3 and 7 away from the AXI and fill paths. The
+region now spans the SRAMs' height only. The flow's own figures went from
+-45.9 ps to +0.4 ps of setup at SS, and hold at FF to +0.1 ps; the sign-off's
+reading of that layout is run 008.
 
 The top's IR drop was measured fed over all its M9 straps, which the
 sign-off does without ``power.sources``; ``make l15-bumps`` writes the feed
 points of a bump of each rail every 50 um for the configuration. The bank's
 current enters the top's IR only as far as its Liberty states power, which
-the sign-off notes. DRC of the top was still running when this record was
-written.
+the sign-off notes. The deck run of the top found two markers inside bank 0,
+which run 007 traces and mends; LVS passed.
+
+The rebuilt top then stopped in global routing twice with four gcell edges
+short, each a one-track jog on the edge row beside a core pin on the south
+edge, and 100 rounds of the router did not clear them. With the core pins on
+every third M7 track instead of every second (those of cores 3 and 7 within
+the west half of their quarter), the route closed with no overflow.

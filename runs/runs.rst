@@ -71,3 +71,39 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - not run
      - 475.20 x 257.04 um
+   * - 006
+     - ``l15``
+     - sign-off, timing, layout and decks
+     - -39.3 ps
+     - -0.57 ns
+     - -11.6 ps
+     - 0
+     - 2 (M4.S.2, in the bank), 0 (router)
+     - 475.20 x 257.04 um
+   * - 007
+     - ``l15_bank``
+     - sign-off, whole, PASS
+     - +62.2 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 008
+     - ``l15``
+     - sign-off, whole
+     - +18.3 ps
+     - 0
+     - -7.2 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um
+   * - 008
+     - ``l15``
+     - sign-off slack after the hold ECO
+     - -0.2 ps
+     - -0.2 ps
+     - -2.0 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um

@@ -299,7 +299,7 @@ order. The block never compares core tags, so a core that reuses a tag before
 its response returns gets two responses with that tag in either order.
 
 A hit without contention takes 6 cycles from the transfer cycle to the cycle
-with ``coreN_rsp_valid`` high. The first response of a fill comes 8 cycles after
+with ``coreN_rsp_valid`` high. The first response of a fill comes 9 cycles after
 the cycle in which its last beat is accepted on the AXI bus, when a fill queue
 entry and its target ports are free. A core that waits on several chunks of one
 line receives them in consecutive cycles in rising chunk order, the first in the
@@ -395,9 +395,9 @@ A burst has two beats, which carry the chunks as shown below.
 L2 must return exactly two beats for each read, in order, with ``axi_rlast`` on
 the second, and only for IDs that have a read outstanding. Beats of different
 IDs may interleave, and bursts may complete in any order. ``axi_rready`` is
-high except while the core domain is in reset and for one cycle for each line
-that had to wait in the fill buffer because the fill queue was full at its last
-beat.
+high except while the core domain is in reset, and for one cycle after a cycle
+in which the block read a line that had to wait in the fill buffer (because the
+fill queue was full at its last beat) and a beat was accepted.
 
 Errors
 ------

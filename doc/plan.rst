@@ -336,6 +336,16 @@ free, and the back-pressure reaches the ports through the request credits.
 Fill path
 ---------
 
+Every beat that the AXI bus hands over is first loaded into the read data
+register, a register slice of two entries, and the fill buffer works on the
+register's beat in the next cycle. The read data pins thus drive flops only:
+from ``axi_rdata`` straight into the fill SRAMs' write data, the 480 ps input
+budget, the SRAMs' 50 ps setup and hold and the corners' spread left no window
+for both setup and hold (the top's run 008). The second entry takes the beat
+that arrives while the first waits, in the cycle of a parked read or while
+the core domain leaves reset, and ``axi_rready`` is low while it is full, so
+the slice passes a beat every cycle and costs one cycle of fill latency.
+
 The fill buffer has 64 slots, one per ARID. Fill SRAM ``u_fill0`` holds beat 0
 of each slot and ``u_fill1`` holds beat 1 of a parked line. Beat 0
 (``axi_rlast`` low) is written into ``u_fill0`` at slot ``axi_rid``, and its
@@ -347,8 +357,8 @@ and the read has no conflict.
 When the fill queue has a free entry at the last beat, the line {beat 1, beat
 0} enters it in the next cycle. Otherwise beat 1 is written into ``u_fill1``
 and the slot is marked parked. A parked line is read from both fill SRAMs in a
-cycle in which ``axi_rready`` is held low and a queue entry is free. No beat is
-written in that cycle, and the line then continues like any other. At most one
+cycle in which the fill buffer takes no beat from the read data register and a
+queue entry is free. No beat is written in that cycle, and the line then continues like any other. At most one
 line enters the queue in a cycle.
 
 A queued line is sent at once to its bank (slot[5:4]) with its entry
@@ -367,24 +377,25 @@ free queue entry and free target ports.
    * - Cycle
      - Event
    * - 0
-     - last beat accepted, queue entry claimed, ``u_fill0`` read at slot
-       ``axi_rid``
+     - last beat accepted on the AXI bus, loaded into the read data register
    * - 1
+     - queue entry claimed, ``u_fill0`` read at the beat's slot
+   * - 2
      - line formed from beat 0 and beat 1, loaded into the fill queue and into
        the bank's fill register
-   * - 2
-     - ``fill_valid`` at the bank pins, loaded into the bank input register
    * - 3
-     - B1 work of the fill
+     - ``fill_valid`` at the bank pins, loaded into the bank input register
    * - 4
-     - B2 work of the fill, target list loaded into the ``tgt_*`` register
+     - B1 work of the fill
    * - 5
-     - ``tgt_valid`` at the bank pins, loaded into the spine target register
+     - B2 work of the fill, target list loaded into the ``tgt_*`` register
    * - 6
-     - target list matched to the oldest waiting line of that bank
+     - ``tgt_valid`` at the bank pins, loaded into the spine target register
    * - 7
-     - first chunk of every target loaded into the port output registers
+     - target list matched to the oldest waiting line of that bank
    * - 8
+     - first chunk of every target loaded into the port output registers
+   * - 9
      - ``coreN_rsp_valid`` high at every target port
 
 A line with its target list starts delivery in a cycle in which none of its
@@ -396,7 +407,8 @@ last chunk has been delivered.
 
 The queue depth follows from the time a line holds its entry. A core that waits
 on n chunks has its last chunk loaded into its port register at the end of
-cycle 6 + n, so the entry is busy for 7 + n cycles. At one line every 2 cycles
+cycle 7 + n, and it was claimed in cycle 1, so the entry is busy for 7 + n
+cycles. At one line every 2 cycles
 the queue needs (7 + n) / 2 entries, rounded up, which is 4 for one chunk per
 core and 6 when a core waits on all four chunks, so ``FILL_QUEUE_DEPTH`` is 6.
 The depth stays 6 if the target list comes one cycle later. Lines for disjoint
@@ -597,7 +609,11 @@ and register it once more as stage 3, and the top regions use a stage-3
 register too, so every region leaves reset in the same cycle. ``presetn`` is
 synchronized into ``pclk`` for the APB side, and a second synchronizer in
 ``clk`` resets the core side of the handshake (request synchronizer,
-acknowledge and read data register). ``test_mode`` bypasses the synchronizers.
+acknowledge and read data register). Each side takes its reset from one
+distribution register behind its synchronizer, so that the pins' asynchronous
+assertion reaches no flop but the synchronizers' own and no flop with a
+synchronous reset sees it between two edges. ``test_mode`` bypasses the
+synchronizers.
 Flops outside the synchronizers have synchronous resets, because no ASAP7 scan
 flop has an asynchronous one. A clock gate in front of flops that have a reset
 is enabled while the reset is asserted, so no such flop misses its reset edge.
@@ -640,10 +656,11 @@ clocks, pipelines and handshakes that it must clear.
    * - ``presetn``
      - the APB side in ``pclk``, and the core side of the handshake in
        ``clk`` with its request synchronizer
-     - 1 ``pclk`` edge and 1 ``clk`` edge in reset, so 2 ``pclk`` cycles from
-       any start. Both synchronizers assert at once, so the request and
-       acknowledge are cleared on both sides together.
-     - 4 ``pclk`` cycles, a margin of 2
+     - 2 ``pclk`` edges and 2 ``clk`` edges in reset (the distribution
+       register, then the flops), so 3 ``pclk`` cycles from any start. The
+       core side is cleared within 2 ``clk`` edges and held until the
+       ``pclk`` side has cleared the request.
+     - 4 ``pclk`` cycles, a margin of 1
 
 No pipeline needs flushing, because every flop is cleared at one edge, and no
 credit is in flight across the reset, because the cores and the L2 port are

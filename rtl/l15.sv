@@ -168,6 +168,7 @@ module l15
   // The synchronizer wrappers clear asynchronously, every other flop of
   // these domains resets synchronously
   /* verilator lint_off SYNCASYNCNET */
+  logic                                        apb_gate;
   logic                                        apb_rst_n;
   logic                                        apb_core_rst_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -404,6 +405,7 @@ module l15
     .core_early_n   (core_early_n),
     .bank_rst_n     (bank_rst_n),
     .region_rst_n   (region_rst_n),
+    .apb_gate       (apb_gate),
     .apb_rst_n      (apb_rst_n),
     .apb_core_rst_n (apb_core_rst_n)
   );
@@ -835,6 +837,7 @@ module l15
   l15_apb_slave u_apb_slave (
     .pclk        (pclk),
     .rst_n       (apb_rst_n),
+    .gate        (apb_gate),
     .paddr       (paddr),
     .psel        (psel),
     .penable     (penable),

@@ -6,6 +6,7 @@
 module l15_apb_slave (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        gate,
 
   // APB
   input  logic [11:0] paddr,
@@ -84,7 +85,7 @@ module l15_apb_slave (
     end
   end
 
-  assign pready  = request & acknowledge_sync & rst_n;
+  assign pready  = request & acknowledge_sync & gate;
   assign prdata  = read_data_q;
   assign pslverr = pready & error_q;
 

@@ -71,6 +71,25 @@ module l15_fill_buf
     return e * FQ - e * (e + 1) / 2 + f - e - 1;
   endfunction
 
+  // Register slice on the read data channel
+  logic                                    r_open;
+  logic                                    r_in_fire;
+  logic                                    r_take;
+  logic                                    r_main_load;
+  logic                                    r_skid_load;
+  logic                                    r_main_clk;
+  logic                                    r_skid_clk;
+  logic                                    r_valid;
+  logic [BEAT_BITS-1:0]                    r_data;
+  logic [AXI_ID_W-1:0]                     r_id;
+  logic [1:0]                              r_resp;
+  logic                                    r_last;
+  logic                                    r_skid_valid;
+  logic [BEAT_BITS-1:0]                    r_skid_data;
+  logic [AXI_ID_W-1:0]                     r_skid_id;
+  logic [1:0]                              r_skid_resp;
+  logic                                    r_skid_last;
+
   // Read data
   logic                                    rready_q;
   logic                                    r_fire;
@@ -123,13 +142,76 @@ module l15_fill_buf
   logic [FQ-1:0]                           target_clk;
 
   // --------------------------------------------------------------------------
+  // Register slice
+  // --------------------------------------------------------------------------
+
+  // Every beat is registered before it reaches the fill SRAMs, beat 1 or the
+  // error bits, so the read data pins drive flops only. A second register
+  // takes the beat that arrives while the first one waits, and axi_rready is
+  // low while it is full, so the slice passes a beat every cycle.
+  assign r_in_fire   = axi_rvalid & axi_rready;
+  assign r_take      = r_valid & rready_q;
+  assign r_main_load = ~r_valid | r_take;
+  assign r_skid_load = ~r_skid_valid & ~r_main_load;
+
+  // The slice opens in the first cycle after the fill buffer's reset, with
+  // the core ports, so no beat is taken while a register would drop it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_open       <= 1'b0;
+      r_valid      <= 1'b0;
+      r_skid_valid <= 1'b0;
+    end else begin
+      r_open       <= 1'b1;
+      if (r_main_load) begin
+        r_valid <= r_skid_valid | r_in_fire;
+      end
+      if (r_skid_valid) begin
+        r_skid_valid <= ~r_main_load;
+      end else begin
+        r_skid_valid <= r_in_fire & ~r_main_load;
+      end
+    end
+  end
+
+  // The loads do not wait for axi_rvalid, so no input pin reaches a clock
+  // gate's enable. A register loaded without a beat holds no valid one.
+  l15_icg u_r_main_gate (
+    .clk         (clk),
+    .enable      (r_main_load),
+    .test_enable (scan_en),
+    .gclk        (r_main_clk)
+  );
+
+  l15_icg u_r_skid_gate (
+    .clk         (clk),
+    .enable      (r_skid_load),
+    .test_enable (scan_en),
+    .gclk        (r_skid_clk)
+  );
+
+  always_ff @(posedge r_main_clk) begin
+    r_data <= r_skid_valid ? r_skid_data : axi_rdata;
+    r_id   <= r_skid_valid ? r_skid_id   : axi_rid;
+    r_resp <= r_skid_valid ? r_skid_resp : axi_rresp;
+    r_last <= r_skid_valid ? r_skid_last : axi_rlast;
+  end
+
+  always_ff @(posedge r_skid_clk) begin
+    r_skid_data <= axi_rdata;
+    r_skid_id   <= axi_rid;
+    r_skid_resp <= axi_rresp;
+    r_skid_last <= axi_rlast;
+  end
+
+  // --------------------------------------------------------------------------
   // Read data channel
   // --------------------------------------------------------------------------
 
-  assign r_fire       = axi_rvalid & rready_q;
-  assign beat0        = r_fire & ~axi_rlast;
-  assign last         = r_fire & axi_rlast;
-  assign rresp_err    = axi_rresp != 2'b00;
+  assign r_fire       = r_take;
+  assign beat0        = r_fire & ~r_last;
+  assign last         = r_fire & r_last;
+  assign rresp_err    = r_resp != 2'b00;
   assign alloc_direct = last & (park_read_next ? two_free : any_free);
   assign park_last    = last & ~alloc_direct;
 
@@ -147,7 +229,7 @@ module l15_fill_buf
   end
 
   always_ff @(posedge clk) begin
-    rid_q       <= axi_rid;
+    rid_q       <= r_id;
     rresp_err_q <= rresp_err;
   end
 
@@ -168,7 +250,7 @@ module l15_fill_buf
   );
 
   always_ff @(posedge beat1_clk) begin
-    beat1 <= axi_rdata;
+    beat1 <= r_data;
   end
 
   // --------------------------------------------------------------------------
@@ -180,9 +262,9 @@ module l15_fill_buf
   assign fill0_we   = beat0;
   assign fill1_ce   = park_last | park_read_q;
   assign fill1_we   = park_last;
-  assign fill0_addr = park_read_q ? park_slot_q : axi_rid;
+  assign fill0_addr = park_read_q ? park_slot_q : r_id;
   assign fill1_addr = fill0_addr;
-  assign fill_wdata = axi_rdata;
+  assign fill_wdata = r_data;
 
   // --------------------------------------------------------------------------
   // Parking
@@ -227,7 +309,7 @@ module l15_fill_buf
     end
   end
 
-  assign axi_rready = rready_q & core_gate;
+  assign axi_rready = r_open & ~r_skid_valid & core_gate;
 
   // --------------------------------------------------------------------------
   // Queue allocation
@@ -292,7 +374,7 @@ module l15_fill_buf
   always_ff @(posedge clk) begin
     load_entry_q  <= alloc_entry;
     load_parked_q <= park_read_q;
-    load_slot_q   <= park_read_q ? park_slot_q : axi_rid;
+    load_slot_q   <= park_read_q ? park_slot_q : r_id;
   end
 
   // A direct line adds the error of its last beat
@@ -404,7 +486,7 @@ module l15_fill_buf
   // --------------------------------------------------------------------------
 
   assign line_received = last;
-  assign busy          = (|used) | (|parked) | park_last_q | park_read_q;
+  assign busy          = (|used) | (|parked) | park_last_q | park_read_q | r_valid | r_skid_valid;
 
   // Error lines, counted once each
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ module l15_reset
   output logic                 core_early_n,
   output logic [NUM_BANKS-1:0] bank_rst_n,
   output logic [REGIONS-1:0]   region_rst_n,
+  output logic                 apb_gate,
   output logic                 apb_rst_n,
   output logic                 apb_core_rst_n
 );
@@ -24,6 +25,8 @@ module l15_reset
   logic core_sync;
   logic stage1;
   logic stage2;
+  logic apb_sync;
+  logic apb_core_sync;
 
   // --------------------------------------------------------------------------
   // Core domain
@@ -61,14 +64,28 @@ module l15_reset
     .clk       (pclk),
     .rst_n_in  (presetn),
     .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .rst_n_out (apb_sync)
   );
 
   l15_sync_reset u_apb_core_sync (
     .clk       (clk),
     .rst_n_in  (presetn),
     .test_mode (test_mode),
-    .rst_n_out (apb_core_rst_n)
+    .rst_n_out (apb_core_sync)
   );
+
+  // pready is gated by the synchronizer output, which falls with the pin.
+  assign apb_gate = apb_sync;
+
+  // Each side takes its reset from a distribution register behind its
+  // synchronizer, as the core side does, so the pin's asynchronous assertion
+  // reaches no flop but the synchronizers' own.
+  always_ff @(posedge pclk) begin
+    apb_rst_n <= apb_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    apb_core_rst_n <= apb_core_sync;
+  end
 
 endmodule

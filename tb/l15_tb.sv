@@ -1009,7 +1009,7 @@ module l15_tb;
   // Test: hit latency
   // ==========================================================================
 
-  localparam int FILL_LATENCY = 8;
+  localparam int FILL_LATENCY = 9;
 
   task automatic test_latency();
     int               worst;

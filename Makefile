@@ -63,7 +63,11 @@ early: l15_bank-place_global l15-synth
 signoff-l15_bank: bank-routed
 	$(SIGNOFF) run signoff/l15_bank.toml -j $(THREADS)
 
+# The top's power sources are the bumps that the routed layout gives; the
+# configuration includes a committed copy, which must be the same.
 signoff-l15: signoff-l15_bank top-routed
+	@cmp -s build/l15/reports/bumps.toml signoff/l15.bumps.toml || \
+	    { echo "signoff/l15.bumps.toml differs from build/l15/reports/bumps.toml: commit the new one"; exit 1; }
 	$(SIGNOFF) run signoff/l15.toml -j $(THREADS)
 
 signoff: signoff-l15 own-checks

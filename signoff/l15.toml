@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/l15.limits.toml"
+include = ["signoff/l15.limits.toml", "signoff/l15.bumps.toml"]
 design  = "design.json"
 patience = 4
 
@@ -72,3 +72,60 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after a first placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+          "axi_araddr[4]", "axi_araddr[5]", "axi_arlen", "axi_arsize",
+          "axi_arburst", "axi_arcache", "axi_arprot"]
+reason = "every read is one aligned 64-byte line in two 256-bit incrementing beats, normal non-cacheable bufferable, unprivileged secure data (Interface, AXI read address channel)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]",
+          "pwdata[7]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]",
+          "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]",
+          "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]",
+          "pwdata[30]", "pwdata[31]"]
+reason = "reserved bits of the writable registers, ignored on write and read as 0 (Interface, Registers)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Functional mode only: test_mode bypasses the reset synchronizers, and in
+# shift mode scan_en holds every register's data path.
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the two-flop synchronizer u_reset.u_core_sync and the equal-depth distribution behind it (Specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released through u_reset.u_apb_sync in pclk and u_reset.u_apb_core_sync in clk for the core side of the handshake (Specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.request", "u_regs.acknowledge"]
+modes  = ["func"]
+reason = "levels of the four-phase register handshake, each through a two-flop synchronizer (u_regs.u_request_sync, u_apb_slave.u_acknowledge_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.address", "u_apb_slave.write", "u_apb_slave.write_data"]
+modes  = ["func"]
+reason = "the transfer's fields are held from the rise of the request until the acknowledge has fallen, and the core side uses them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data", "u_regs.error"]
+modes  = ["func"]
+reason = "read data and error are held from the rise of the acknowledge until the next request, and the pclk side loads them until the synchronized acknowledge rises"

@@ -22,11 +22,13 @@ CHECKS_CASES        := tests/cases/own_checks
 CHECKS_PYTHON       ?= python3 -B
 
 OWN_CHECKS := own-check-flat-timing own-check-clock-tree own-check-utilization own-check-slvt \
-              own-check-ir own-check-wire-cap own-check-preroute-slack own-check-scan
+              own-check-ir own-check-wire-cap own-check-preroute-slack own-check-scan \
+              own-check-reset-x
 
 OWN_CHECKS_BAD := own-check-flat-timing-bad own-check-clock-tree-bad own-check-utilization-low-bad \
                   own-check-utilization-channel-bad own-check-slvt-bad own-check-ir-bad \
-                  own-check-wire-cap-bad own-check-preroute-slack-bad own-check-scan-bad
+                  own-check-wire-cap-bad own-check-preroute-slack-bad own-check-scan-bad \
+                  own-check-reset-x-bad
 
 .PHONY: own-checks own-checks-bad own-checks-good own-check-scan-cut $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -119,6 +121,10 @@ own-check-scan-cut:
 	$(call own_check_fails,scan_shift,scan_shift.cut,$(CHECKS_PYTHON) checks/scan_shift.py \
 	    --case build/checks/scan_cut --level l15_bank --simulator "$(SCAN_SIMULATOR)",is cut at)
 
+own-check-reset-x:
+	$(call own_check,reset_x,$(CHECKS_PYTHON) checks/reset_x.py --data $(CHECKS_DATA) \
+	    --simulator "$(RESET_X_SIMULATOR)",600)
+
 # ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
@@ -161,6 +167,18 @@ own-check-preroute-slack-bad:
 own-check-scan-bad:
 	$(call own_check_fails,scan_shift,scan_shift.bad,$(CHECKS_PYTHON) checks/scan_shift.py \
 	    --case $(CHECKS_CASES)/scan/cut --case $(CHECKS_CASES)/scan --simulator "$(SCAN_SIMULATOR)",is cut at)
+
+# Copies of both netlists, with the top's axi_arvalid register cut off from
+# its reset, must fail the reset check.
+own-check-reset-x-bad:
+	@mkdir -p build/checks/reset_x/bad
+	@$(CHECKS_PYTHON) -c "import sys; sys.path.insert(0, 'checks'); import common; \
+	    inputs = common.Inputs('$(CHECKS_DATA)'); print(inputs.netlist(common.TOP), inputs.netlist(common.BANK))" \
+	    > build/checks/reset_x/bad/source.txt || \
+	    { echo "own-check-reset-x-bad: no $(CHECKS_DATA) netlists to break"; exit 1; }
+	@$(CHECKS_PYTHON) $(CHECKS_CASES)/reset_x/break_reset.py $$(cat build/checks/reset_x/bad/source.txt) build/checks/reset_x/bad
+	$(call own_check_fails,reset_x,reset_x.bad,$(CHECKS_PYTHON) checks/reset_x.py \
+	    --case build/checks/reset_x/bad --simulator "$(RESET_X_SIMULATOR)",axi_arvalid is unknown)
 
 # ----------------------------------------------------------------------------
 # Good cases

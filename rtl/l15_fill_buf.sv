@@ -149,7 +149,10 @@ module l15_fill_buf
   // error bits, so the read data pins drive flops only. A second register
   // takes the beat that arrives while the first one waits, and axi_rready is
   // low while it is full, so the slice passes a beat every cycle.
-  assign r_in_fire   = axi_rvalid & axi_rready;
+  // The transfer is judged without the reset gate of axi_rready, which
+  // falls asynchronously with rst_n; a beat taken in the cycles before the
+  // distributed reset arrives is cleared with the rest of the domain.
+  assign r_in_fire   = axi_rvalid & r_open & ~r_skid_valid;
   assign r_take      = r_valid & rready_q;
   assign r_main_load = ~r_valid | r_take;
   assign r_skid_load = ~r_skid_valid & ~r_main_load;

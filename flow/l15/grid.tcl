@@ -13,17 +13,25 @@
 
 # The chip's bumps land on the M9 straps, one of each rail every 50 um, and
 # each feeds the straps of its net under its 16 um pad. A pair of straps
-# takes 5 um and repeats every 10 um, so every pad, wherever it stands,
-# covers a whole strap of each net. The M9 straps are the level's supply
+# takes 5 um and repeats every 6 um, so every pad, wherever it stands,
+# covers two whole straps of each net. The M9 straps are the level's supply
 # pins.
+
+# Each partition draws 84 mA through its M6 pins. With M7 every 10.8 um and
+# 2 um straps on M8 and M9, the sign-off read 3.3% of drop at the partitions
+# from the bumps (run 009), most of it along the partitions' M6 pins to the
+# next M7 strap and along M8 between the M9 straps. M7 at 5.4 um halves the
+# first. M8 and M9 straps are at their widest, 2 um, so their pitch falls
+# from 12.5 and 10 um to 6.25 and 6 um. M7 keeps 76% of its tracks for the
+# core ports that cross the partitions.
 
 #                 layer   width   spacing  pitch    offset
 set straps {
                   M5      0.120   0.072    2.700    0.300
                   M6      0.288   0.096    10.800   0.513
-                  M7      0.544   0.192    10.800   2.000
-                  M8      2.000   1.000    12.500   5.000
-                  M9      2.000   1.000    10.000   2.500
+                  M7      0.544   0.192    5.400    2.000
+                  M8      2.000   1.000    6.250    1.000
+                  M9      2.000   1.000    6.000    1.000
 }
 
 define_pdn_grid -name core -pins M9

@@ -40,6 +40,15 @@ if {$mode eq "shift"} {
     # Functional operation holds test mode low, so the resets come through
     # their synchronizers and the bypass adds no path across the clocks.
     set_case_analysis 0 [get_ports test_mode]
+    # It holds the scan enable low too. In test the enable is held steady
+    # through each capture cycle, so it has no path of one core period. The
+    # layout, which runs without SIGNOFF_MODE, leaves it free so that the
+    # scan paths get their hold repair, and times its setup in no mode.
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        set_false_path -setup -from [get_ports scan_en]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -680,7 +680,11 @@ Clock gates are ``l15_icg`` wrappers with the test enable tied to ``scan_en``.
 They gate the wide load-enabled register groups: miss-status entries, response
 and fill queue entries, fill and target registers and skid buffer entries. In
 the mode ``shift``, ``scan_en`` and ``test_mode`` are held at 1 by case
-analysis. The kit restrictions are generated without the platform's stock
+analysis. In the mode ``func`` both are held at 0 at the top, since the scan
+enable is held steady through every capture cycle and has no path of one core
+period; the bank's ``func`` mode times its ``scan_en`` at the core period and
+met it. The layout leaves the top's ``scan_en`` free so that the scan paths get
+their hold repair. The kit restrictions are generated without the platform's stock
 don't-use list, which bars the scan flops (SDF*) and clock gates (ICG*).
 
 Floorplan

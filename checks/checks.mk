@@ -168,15 +168,12 @@ own-check-scan-bad:
 	$(call own_check_fails,scan_shift,scan_shift.bad,$(CHECKS_PYTHON) checks/scan_shift.py \
 	    --case $(CHECKS_CASES)/scan/cut --case $(CHECKS_CASES)/scan --simulator "$(SCAN_SIMULATOR)",is cut at)
 
-# Copies of both netlists, with the top's axi_arvalid register cut off from
-# its reset, must fail the reset check.
-own-check-reset-x-bad:
+# Copies of both synthesized netlists, with the top's axi_arvalid register
+# cut off from its reset, must fail the reset check. They are built from a
+# clean checkout in a minute, so the bad case needs no routed level.
+own-check-reset-x-bad: build/l15/stamps/synth.done build/l15_bank/stamps/synth.done
 	@mkdir -p build/checks/reset_x/bad
-	@$(CHECKS_PYTHON) -c "import sys; sys.path.insert(0, 'checks'); import common; \
-	    inputs = common.Inputs('$(CHECKS_DATA)'); print(inputs.netlist(common.TOP), inputs.netlist(common.BANK))" \
-	    > build/checks/reset_x/bad/source.txt || \
-	    { echo "own-check-reset-x-bad: no $(CHECKS_DATA) netlists to break"; exit 1; }
-	@$(CHECKS_PYTHON) $(CHECKS_CASES)/reset_x/break_reset.py $$(cat build/checks/reset_x/bad/source.txt) build/checks/reset_x/bad
+	@$(CHECKS_PYTHON) $(CHECKS_CASES)/reset_x/break_reset.py build/l15/1_synth.v build/l15_bank/1_synth.v build/checks/reset_x/bad
 	$(call own_check_fails,reset_x,reset_x.bad,$(CHECKS_PYTHON) checks/reset_x.py \
 	    --case build/checks/reset_x/bad --simulator "$(RESET_X_SIMULATOR)",axi_arvalid is unknown)
 

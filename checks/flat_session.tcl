@@ -142,6 +142,14 @@ step timed
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# In shift the scan enable holds every clock gate's test enable at 1, and
+# the timer then passes no rising edge through the gate, which leaves the
+# gated registers with no arrival. The tree is the one of func, so its
+# arrivals are taken with the enable free.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # From each clock port the tree is walked through buffers, inverters and
 # clock gates to the clock pins of registers and SRAMs, across the bank
 # boundary.

@@ -107,3 +107,30 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - not run
      - 475.20 x 257.04 um
+   * - 009
+     - ``l15``
+     - sign-off, whole
+     - +8.3 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um
+   * - 010
+     - ``l15_bank``
+     - sign-off, whole, PASS, final RTL
+     - +62.2 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 010
+     - ``l15``
+     - sign-off, whole, PASS
+     - +11.8 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

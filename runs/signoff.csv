@@ -3,19 +3,19 @@ l15,bench_fills_per_cycle,0.5
 l15,bench_fills_per_cycle_one_chunk,0.5
 l15,bench_hit_latency_cycles,6
 l15,bench_hits_per_cycle,4
-l15,cell_area_um2,10085.8
+l15,cell_area_um2,10123.5
 l15,core_area_um2,57608.5
 l15,die_area_um2,122145
-l15,excepted_endpoints,500
-l15,exceptions,9
-l15,hold_slack_ns,0.007737
+l15,excepted_endpoints,366
+l15,exceptions,10
+l15,hold_slack_ns,0.006615
 l15,max_delays_ns,0.909
 l15,period_ns,0.909
-l15,power_mw,274.019
-l15,setup_slack_ns,0.008295
-l15,synth_cells,37295
-l15,timed_endpoints,83913
-l15,wire_length_um,1.29042e+06
+l15,power_mw,274.103
+l15,setup_slack_ns,0.011824
+l15,synth_cells,37341
+l15,timed_endpoints,68700
+l15,wire_length_um,1.28238e+06
 l15_bank,bench_fills_per_cycle,0.5
 l15_bank,bench_fills_per_cycle_one_chunk,0.5
 l15_bank,bench_hit_latency_cycles,6

@@ -14,67 +14,71 @@ The routed bank partition is in [doc/images/l15_bank_routed.png](doc/images/l15_
 
 ## Targets and results
 
-The table gives each target of the specification against the measured
-figure. Bank figures come from the whole sign-off run of `l15_bank` on commit
-ac57aa1, which ended SIGNOFF PASS (run 003, recorded in
-`runs/signoff.csv`). Top figures come from the sign-off's timing and layout
-groups on the routed top, built with the flow of runs 004 and 005 as
-committed in 7a1da02; that is not a whole run. Bench figures
-come from both.
+Both levels are signed off. The bank figures come from the whole sign-off run
+of `l15_bank` on commit bcc89e5, and the top figures from the whole run of
+`l15` on commit bca9a36, whose bank sources are the same; both ended SIGNOFF
+PASS and wrote their rows of `runs/signoff.csv` (run 010). The project's own
+checks ran on the output of those two runs (`make own-checks`, on commit
+bca9a36 with the clock check's shift fix of the next commit). Bench figures
+come from both runs.
 
 | Target | Limit | `l15_bank` | `l15` | Met |
 |---|---|---|---|---|
-| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +57.0 ps | -56.4 ps (68 endpoints) | bank only |
-| Hold slack at FF, 8 ps uncertainty | at least 0 | +9.1 ps | -3.3 ps (17 endpoints) | bank only |
-| Clock insertion from the corner pin | at most 595 ps | 196 ps in the partition | 454 ps to the top's own sinks | flat figure not measured |
-| Clock skew over all sinks | at most 100 ps | 19.9 ps | 27.0 ps, top's own sinks | flat figure not measured |
-| Clock slew at register pins, TT | at most 60 ps | 33.2 ps | 87.7 ps | bank only |
-| SLVT share of cells | at most 25% | 0% | 13.9% at placement | yes at placement |
-| Partition utilization (cells and macros over the partition) | 53% | 52.9% (227.2 x 88.0 um) | | yes |
-| Plain channels at the top | at most 12 um | | 10.4 um west and centre, 17.1 um beside the fill SRAMs | no |
-| Static IR drop, each rail | 0.6% + 2.4% = 3% | 0.46% | 0.79%, fed over every top strap, not from bumps | bank only |
+| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +62.2 ps | +11.8 ps | yes |
+| Hold slack at FF, 8 ps uncertainty | at least 0 | +9.7 ps | +6.6 ps | yes |
+| Flat timing, both netlists with each copy's parasitics | setup and hold at least 0 | | +21.4 ps setup (SS), +6.6 ps hold (FF) | yes |
+| Clock insertion from the corner pin, flat | at most 595 ps | | 513.5 ps (SS) | yes |
+| Clock skew over all sinks, flat | at most 100 ps | | 43.2 ps (SS) | yes |
+| Clock slew at register pins, TT | at most 60 ps | 33.4 ps | 37.9 ps | yes |
+| SLVT share of cells | at most 25% | 0% | 9.7% | yes |
+| Partition utilization (cells, taps and macros over the core) | 53%, 50 to 56% accepted | 55.1% | | yes |
+| Plain channels at the top | at most 12 um | | 10.4 um west and centre; 17.1 and 25.0 um at the fill SRAMs | no |
+| Static IR drop, each rail, from the chip's bumps | 0.6% + 2.4% = 3% | 0.46% | 1.62% VDD, 1.90% VSS | yes (sum 2.08%, 2.36%) |
 | Hit latency, pin to pin | at most 8 cycles | 6 | 6 | yes |
 | Sustained hits over all banks | at least 4.0 a cycle | 4.000 | 4.000 | yes |
 | Sustained line fills | at least 0.5 a cycle | 0.500 | 0.500 | yes |
-| Wire capacitance after global route against extraction | 90% of nets within 15% | not measured | not measured | open |
-| Pre-route slack of the 200 worst endpoints against routed | at most 30 ps better | not measured | not measured | open |
-| DRC and LVS | clean | clean | not run | bank only |
+| Wire capacitance after global route against extraction | 90% of nets within 15% | 36.9% | 41.2% | no |
+| Pre-route slack of the 200 worst endpoints against routed | at most 30 ps better | +80.4 ps at placement | +293.5 ps at placement | no |
+| Scan chains flush a pattern | every chain | 4 chains | 21 chains with the banks' | yes |
+| Control outputs known after reset, four-state netlist | no X | | none unknown | yes |
+| DRC and LVS | clean | clean | clean (deck on a sample of windows) | yes |
 | Router violations | none | 0 | 0 | yes |
-| Synthesized cells | planned 23,000 and 16,000 | 23,358 | 36,535 (own) | top over its estimate |
+| Synthesized cells | planned 23,000 and 16,000 | 23,358 | 37,341 (own) | top over its estimate |
 
-After the clock and repair fixes of run 006 the top reads -39.3 ps of setup
-and -11.6 ps of hold on the same `axi_rdata` ends, which need a register
-between the pins and the fill SRAMs. The die is 475.2 by 257.0 um (122,145 um2, 1.85:1), with partitions of 227.2
-by 88.0 um (20,001 um2) placed 2x2 around an 81 um spine. Total power on the
-workload is 59.1 mW a partition and 35.7 mW for the top's own logic, at the
-typical corner. SRAM figures rest on typical-only timing views and are
-estimates.
+The die is 475.2 by 257.0 um (122,145 um2, ratio 1.85:1), with partitions of
+227.2 by 88.0 um (20,001 um2) at 53% utilization placed 2x2 around an 81 um
+spine. Total power on the workload is 274 mW at the typical corner, 59.1 mW
+of it in each partition. SRAM figures rest on typical-only timing views and
+are estimates. A fill reaches the cores 9 cycles after its last AXI beat.
 
 ## State
 
-The bank partition `l15_bank` is signed off: its whole sign-off run, in modes
-`func` and `shift` at the SS, TT and FF corners, ended SIGNOFF PASS. The top
-`l15` is routed to GDS but not signed off. Its open items stand in
-`signoff/pending` with their figures: setup and hold misses on the paths from
-`axi_rdata` into the fill SRAMs, clock slew at the fill buffer's beat
-register, four slew misses, and the 17 um channels beside the fill SRAMs that
-the taller spine left. The project's own checks that need both levels (flat
-timing, flat insertion and skew, the IR sum, wire capacitance and pre-route
-slack correlation, and the scan shift and SLVT share of the top's final
-netlist) have not yet run on the final top and are listed as pending. The
-spine grew from the planned 52 um to 81 um, so that global routing of the top
-had no overflow (run 005); this changes the die ratio from the planned near
-2:1 to 1.85:1.
+Both levels are routed to GDS and signed off by whole sign-off runs in modes
+`func` and `shift` at the SS, TT and FF corners. Three of the project's own
+targets are missed and stand in `signoff/pending` with their figures: the
+plain channels beside and between the fill SRAMs at the east end of the
+spine (17.1 and 25.0 um against 12 um), the correlation of global-route wire
+capacitance with extraction (the estimates are high), and the pre-route
+slack of the worst endpoints, which is optimistic against routed slack at
+placement and after the clock tree. The spine grew from the planned 52 um to
+81 um so that global routing of the top had no overflow (run 005); this
+changes the die ratio from the planned near 2:1 to 1.85:1.
+
+The sign-off's deck checks a sample of the top's windows, not the whole die.
+The top's functional mode holds `scan_en` low by case analysis, while the
+bank's times its own `scan_en` at the core period (Specification, Scan and
+clock gating).
 
 The RTL is ready to freeze. The testbench passes all 12 runs, reaches 100% of
 the lines at both levels and 100% and 99.6% of the branches at the bank and
-the top, and catches
-every mutant of both draws at both levels. CI runs these checks, the bank
-flow through global placement with its layout check, the equivalence of the
-placed bank netlist with its RTL, and the early constraint checks, in about
-18 minutes on this machine. The protocol models pass (`make model`).
+the top (the test-mode bypass of the reset synchronizer is the one branch
+not taken), and catches every mutant of both draws at both
+levels. CI runs these checks, the bank flow through global placement with its
+layout check, the equivalence of the placed bank netlist with its RTL, the
+early constraint checks and the own checks' broken cases, in about 18
+minutes on this machine. The protocol models pass (`make model`).
 `make signoff` rebuilds both levels from a clean checkout and runs the
-sign-off and the project's own checks; its last complete run is the bank's.
+sign-off and the project's own checks.
 
 ## Using the repository
 

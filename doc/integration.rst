@@ -16,7 +16,8 @@ port registers, planned at 560 ps after the ``clk`` pin at the slow corner. The
 cores and the L2 port must clock their interface registers at that latency,
 within plus or minus 50 ps, so that they fall inside the block's skew window.
 The routed figure is given with the hand-off timing views and replaces the
-planned one.
+planned one: 467 ps at the slow corner (whole sign-off of run 010), with the
+port registers within 14 ps of it.
 
 Resets
 ======

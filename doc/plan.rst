@@ -1092,7 +1092,11 @@ A partition draws 24 mW of SRAM power over 216 x 88 um, 1.26 W/mm2 before any
 logic. The logic power comes from the activity of the bench's workload run. The
 top is fed where the chip's bumps meet its M9 straps, one bump of each rail
 every 50 um, each modelled as the strap points under a 16 um pad. Its drop
-includes the partitions' current.
+includes the partitions' current. With M7 straps every 10.8 um and M8 and M9
+straps every 12.5 and 10 um the top read 3.3% at the partitions, most of it
+along the partitions' M6 pins and the M8 straps. The grid therefore has M7
+every 5.4 um and M8 and M9 straps of 2 um, the widest the kit allows, every
+6.25 and 6 um, and reads 1.62% (VDD) and 1.90% (VSS).
 
 Threshold voltage and correlation
 ---------------------------------

@@ -75,8 +75,8 @@ the top (the test-mode bypass of the reset synchronizer is the one branch
 not taken), and catches every mutant of both draws at both
 levels. CI runs these checks, the bank flow through global placement with its
 layout check, the equivalence of the placed bank netlist with its RTL, the
-early constraint checks and the own checks' broken cases, in about 18
-minutes on this machine. The protocol models pass (`make model`).
+early constraint checks and the own checks' broken cases, in about 16
+minutes on this machine (15.7 minutes on a clean clone of commit ad7cc80). The protocol models pass (`make model`).
 `make signoff` rebuilds both levels from a clean checkout and runs the
 sign-off and the project's own checks.
 

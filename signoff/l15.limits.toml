@@ -83,3 +83,7 @@ min = 0.5
 [[goal]]
 figure = "bench_hit_latency_cycles" # FIGURE hit_latency_cycles, pin to pin without contention
 max = 8
+
+[[goal]]
+figure = "die_area_um2"             # die outline at RTL freeze: partitions at 53% utilization, 10.4 um channels, 81 um spine
+max = 122150

@@ -15,7 +15,7 @@ CHECKS_MAKEFILE     := $(firstword $(MAKEFILE_LIST))
 CHECKS_DATA         ?= final
 CHECKS_THREADS      ?= 2
 CHECKS_JOBS         ?= 3
-CHECKS_PRE_ROUTE    ?= 3_4_place_detail 4_1_clock_tree
+CHECKS_PRE_ROUTE    ?= 3_4_place_detail 4_1_clock_tree 5_1_global_route
 CHECKS_GLOBAL_ROUTE ?= 5_1_global_route
 CHECKS_LOGS         := build/checks/logs
 CHECKS_CASES        := tests/cases/own_checks
@@ -25,7 +25,7 @@ OWN_CHECKS := own-check-flat-timing own-check-clock-tree own-check-utilization o
               own-check-ir own-check-wire-cap own-check-preroute-slack own-check-scan \
               own-check-reset-x
 
-OWN_CHECKS_BAD := own-check-flat-timing-bad own-check-clock-tree-bad own-check-utilization-low-bad \
+OWN_CHECKS_BAD := own-check-flat-timing-bad own-check-flat-timing-scan-bad own-check-clock-tree-bad own-check-utilization-low-bad \
                   own-check-utilization-channel-bad own-check-slvt-bad own-check-ir-bad \
                   own-check-wire-cap-bad own-check-preroute-slack-bad own-check-scan-bad \
                   own-check-reset-x-bad
@@ -135,6 +135,12 @@ own-checks-bad:
 own-check-flat-timing-bad:
 	$(call own_check_fails,flat_timing,flat_timing.bad,$(CHECKS_PYTHON) checks/flat_timing.py \
 	    --case $(CHECKS_CASES)/flat/slow_path --case $(CHECKS_CASES)/flat,setup WNS)
+
+# A copy of the small top whose one scan flop has its enable tied low must
+# fail the scan enable's reach.
+own-check-flat-timing-scan-bad:
+	$(call own_check_fails,flat_timing,flat_timing.scan.bad,$(CHECKS_PYTHON) checks/flat_timing.py \
+	    --case $(CHECKS_CASES)/flat/stray_enable --case $(CHECKS_CASES)/flat,scan_en reaches 1 of 2)
 
 own-check-clock-tree-bad:
 	$(call own_check_fails,clock_tree,clock_tree.bad,$(CHECKS_PYTHON) checks/clock_tree.py \

@@ -23,7 +23,7 @@ PLACED      = "3_4_place_detail"
 
 # Stage databases that the flow saves as build/LEVEL/STAGE.def. The global
 # route stage must also write its guides, as STAGE.guide.
-PRE_ROUTE    = ("3_4_place_detail", "4_1_clock_tree")
+PRE_ROUTE    = ("3_4_place_detail", "4_1_clock_tree", "5_1_global_route")
 GLOBAL_ROUTE = "5_1_global_route"
 
 # The sign-off names its corners after the kit's Liberty files, in either
@@ -242,6 +242,30 @@ class Inputs:
         guides = layout.with_suffix(".guide")
         return layout, require(guides, f"{level} global route guides")
 
+    def stage_estimate(self, level, stage):
+        """The netlist of a stage and the parasitics that the flow estimated
+        for it, the slow corner's where it wrote one for each."""
+        if self.data == "case":
+            folder = None
+            for candidate in self.cases:
+                if (candidate / f"{level}.{stage}.spef").is_file():
+                    folder = candidate
+                    break
+            if folder is None:
+                return None
+            return folder / f"{level}.{stage}.v", folder / f"{level}.{stage}.spef"
+        folder = Path("build") / level
+        for name in (f"{stage}.spef", f"{stage}_slow.spef"):
+            if (folder / name).is_file():
+                return require(folder / f"{stage}.v", f"{level} {stage} netlist"), folder / name
+        raise CheckError(f"missing input {folder / (stage + '.spef')} ({level} {stage} estimate by the flow)")
+
+    def stage_lengths(self, level, stage):
+        if self.data == "case":
+            found = self.case_file(f"{level}.{stage}.lengths")
+            return require(found or self.cases[0] / f"{level}.{stage}.lengths", f"{level} {stage} wire lengths")
+        return require(Path("build") / level / f"{stage}.lengths", f"{level} {stage} wire lengths")
+
     def bank_abstract(self):
         found = self.case_file(f"{BANK}.lef") if self.data == "case" else None
         return require(found or Path("build/l15_bank/views/l15_bank.lef"), "bank abstract")
@@ -320,6 +344,35 @@ def read_spef_totals(path):
     if not totals:
         raise CheckError(f"{path} holds no nets")
     return totals
+
+
+def read_spef_pins(path):
+    """Number of pins and ports on every net, by the CONN sections."""
+    names = {}
+    pins = {}
+    current = None
+    in_map = in_conn = False
+    with open(require(path, "parasitics"), errors="replace") as stream:
+        for line in stream:
+            if not line.startswith("*"):
+                continue
+            fields = line.split()
+            keyword = fields[0]
+            if keyword == "*NAME_MAP":
+                in_map = True
+            elif keyword == "*D_NET":
+                in_map = False
+                current = spef_name(names.get(fields[1], fields[1]))
+                pins[current] = 0
+            elif keyword == "*CONN":
+                in_conn = True
+            elif keyword in ("*CAP", "*RES", "*END"):
+                in_conn = False
+            elif in_conn and keyword in ("*I", "*P"):
+                pins[current] += 1
+            elif in_map and re.match(r"\*\d+$", keyword) and len(fields) == 2:
+                names[keyword] = fields[1]
+    return pins
 
 
 # ----------------------------------------------------------------------------

@@ -64,6 +64,12 @@ def read_report(path):
                 "late_pin": values[6],
                 "stray":    int(values[7]),
             })
+        elif key == "scan_enable" and len(values) == 4:
+            if "none" in values[2:]:
+                raise common.CheckError(f"{where}: scan_en reaches no timed endpoint")
+            figures["scan_enable"] = {"pins": int(values[0]), "reached": int(values[1]),
+                                      "setup": common.number(values[2], where),
+                                      "hold": common.number(values[3], where)}
         elif key == "slew" and len(values) == 5:
             limit = None if values[4] == "none" else common.number(values[4], where)
             figures["slews"][values[0]] = {"pins": int(values[1]), "worst": common.number(values[2], where),

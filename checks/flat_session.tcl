@@ -142,12 +142,53 @@ step timed
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# In shift the scan enable holds every clock gate's test enable at 1, and
-# the timer then passes no rising edge through the gate, which leaves the
-# gated registers with no arrival. The tree is the one of func, so its
-# arrivals are taken with the enable free.
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# In shift the scan enable is data: every scan flop's and clock gate's test
+# enable must be reached from the port, through buffers and inverters alone,
+# and meet setup and hold there.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+    set enables 0
+    foreach cell [get_cells -hierarchical * -filter "is_hierarchical == 0"] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "SE"} {
+                incr enables
+            }
+        }
+    }
+    set reached 0
+    set pending [list [sta::find_pin scan_en]]
+    while {[llength $pending]} {
+        set driver [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set iterator [$driver connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {![$pin is_load] || ![$pin is_leaf]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $pin lib_pin_name] eq "SE"} {
+                incr reached
+            } elseif {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    lappend pending $output
+                }
+            }
+        }
+        $iterator finish
+    }
+    # Each search frees the paths of the one before, so a slack is read at once.
+    set slacks {}
+    foreach delay {max min} {
+        set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1]
+        lappend slacks [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : "none"}]
+    }
+    lassign $slacks setup_slack hold_slack
+    puts $report "scan_enable $enables $reached $setup_slack $hold_slack"
+    step "scan enable timed"
 }
 
 # From each clock port the tree is walked through buffers, inverters and

@@ -12,9 +12,9 @@ import flat
 
 NAME = "flat_timing"
 
-# Setup is judged at the slow corner and hold at the fast one, both in the
-# main mode.
-RUNS = (("func", "slow"), ("func", "fast"))
+# Setup is judged at the slow corner and hold at the fast one, in both
+# modes. In shift the scan enable must also reach every test enable.
+RUNS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
 
 
 def check(arguments):
@@ -34,12 +34,28 @@ def check(arguments):
             failures.append(f"{count} loaded nets without parasitics at {mode}/{corner} ({' '.join(names)})")
     common.table(rows, ["mode/corner", "setup WNS ps", "TNS ps", "paths", "hold WNS ps", "TNS ps", "paths"])
 
-    setup = results[("func", "slow")]["setup"]
-    hold = results[("func", "fast")]["hold"]
-    if setup[0] < 0:
-        failures.append(f"setup WNS {setup[0]:.1f} ps, TNS {setup[1]:.1f} ps over {setup[2]} endpoints at func/slow")
-    if hold[0] < 0:
-        failures.append(f"hold WNS {hold[0]:.1f} ps, TNS {hold[1]:.1f} ps over {hold[2]} endpoints at func/fast")
+    for mode in ("func", "shift"):
+        setup = results[(mode, "slow")]["setup"]
+        hold = results[(mode, "fast")]["hold"]
+        if setup[0] < 0:
+            failures.append(f"setup WNS {setup[0]:.1f} ps, TNS {setup[1]:.1f} ps over {setup[2]} endpoints at {mode}/slow")
+        if hold[0] < 0:
+            failures.append(f"hold WNS {hold[0]:.1f} ps, TNS {hold[1]:.1f} ps over {hold[2]} endpoints at {mode}/fast")
+
+    rows = []
+    for corner in ("slow", "fast"):
+        enable = results[("shift", corner)].get("scan_enable")
+        if enable is None:
+            raise common.CheckError(f"the shift/{corner} session reported no scan enable figures")
+        rows.append([f"shift/{corner}", enable["pins"], enable["reached"], f"{enable['setup']:.1f}", f"{enable['hold']:.1f}"])
+        if enable["reached"] < enable["pins"]:
+            failures.append(f"scan_en reaches {enable['reached']} of {enable['pins']} test enables at shift/{corner}")
+    common.table(rows, ["scan_en", "test enables", "reached", "setup WNS ps", "hold WNS ps"])
+    slow, fast = results[("shift", "slow")]["scan_enable"], results[("shift", "fast")]["scan_enable"]
+    if slow["setup"] < 0:
+        failures.append(f"scan_en setup WNS {slow['setup']:.1f} ps at shift/slow")
+    if fast["hold"] < 0:
+        failures.append(f"scan_en hold WNS {fast['hold']:.1f} ps at shift/fast")
     if any(figures["clocking"] == "ideal" for figures in results.values()):
         print("note: the clocks are ideal, because the placed levels have no tree yet")
     print(f"worst paths in {folder}/*.paths.rpt")

@@ -16,8 +16,11 @@ ENDPOINTS    = 200
 OPTIMISM_PS  = 30.0
 SESSION      = Path(__file__).with_name("stage_slack.tcl")
 
-# Stages numbered below the clock tree's were timed with ideal clocks.
+# Stages numbered below the clock tree's were timed with ideal clocks. Each
+# stage is timed with the parasitics that the flow estimated for it, and with
+# the margin that the flow gave it (flow/common/margins.tcl).
 TREE_STEP    = 4
+MARGINS      = {"3": "place", "4": "clock_tree", "5": "global_route"}
 
 
 def clocks(stage):
@@ -27,17 +30,70 @@ def clocks(stage):
     return "ideal" if int(step) < TREE_STEP else "propagated"
 
 
+def margin_key(stage):
+    step = stage.split("_")[0]
+    if step not in MARGINS:
+        raise common.CheckError(f"stage {stage} has no margin in the flow")
+    return MARGINS[step]
+
+
 def read_slacks(path):
+    """Slack of each endpoint, and its worst path: start, launch and capture clock, arrival."""
     slacks = {}
+    paths = {}
     missing = []
     for key, values, line in common.read_facts(path, "endpoint slacks"):
+        where = f"{path}:{line}"
         if key == "endpoint" and len(values) == 2:
-            slacks[values[0]] = common.number(values[1], f"{path}:{line}")
+            slacks[values[0]] = common.number(values[1], where)
+        elif key == "endpoint" and len(values) == 7:
+            slacks[values[0]] = common.number(values[1], where)
+            paths[values[0]] = (values[2], *(common.number(value, where) for value in values[3:]))
         elif key == "missing" and len(values) == 1:
             missing.append(values[0])
         else:
-            raise common.CheckError(f"{path}:{line}: unread line '{key} {' '.join(values)}'")
-    return slacks, missing
+            raise common.CheckError(f"{where}: unread line '{key} {' '.join(values)}'")
+    return slacks, paths, missing
+
+
+# ----------------------------------------------------------------------------
+# Classes and causes
+# ----------------------------------------------------------------------------
+
+def pin_class(name, level):
+    instance = name.rpartition("/")[0]
+    if not instance:
+        return "port"
+    if instance.endswith("u_macro"):
+        return "sram"
+    if level == common.TOP and instance.startswith("u_bank") and "." not in instance:
+        return "partition"
+    return "register"
+
+
+def path_class(start, end, level):
+    """The class of a path: its most specific end, ports and partition pins first."""
+    classes = {pin_class(start, level), pin_class(end, level)}
+    for kind in ("partition", "port", "sram"):
+        if kind in classes:
+            return kind
+    return "register"
+
+
+def causes(stage_path, routed_path, level):
+    """Slack gained at the stage by the capture clock, the launch clock, the data path and the rest.
+    An input port's delay counts from a reference register's clock, which its
+    arrival already holds, and a partition's output arc holds the partition's
+    own tree, so the launch of either is left in the data path."""
+    start, stage_launch, stage_capture, stage_arrival, stage_required = stage_path
+    _, routed_launch, routed_capture, routed_arrival, routed_required = routed_path
+    if pin_class(start, level) in ("port", "partition"):
+        stage_launch = routed_launch = 0.0
+    capture = stage_capture - routed_capture
+    launch = routed_launch - stage_launch
+    data = (routed_arrival - routed_launch) - (stage_arrival - stage_launch)
+    rest = (stage_required - stage_capture) - (routed_required - routed_capture)
+    return capture, launch, data, rest
 
 
 def environment(inputs, level, output):
@@ -68,13 +124,18 @@ def compare(inputs, level, stages, arguments):
         output = folder / f"{stage}.txt"
         output.unlink(missing_ok=True)
         settings = environment(inputs, level, output)
-        settings.update({"SLACK_SOURCE": "stage", "SLACK_CLOCKS": clocks(stage),
-                         "SLACK_DEF": str(inputs.stage(level, stage)), "SLACK_ENDPOINTS": str(routed)})
+        settings.update({"SLACK_SOURCE": "stage", "SLACK_CLOCKS": clocks(stage), "SLACK_ENDPOINTS": str(routed),
+                         "SLACK_MARGIN": margin_key(stage)})
+        estimate = inputs.stage_estimate(level, stage)
+        if estimate:
+            settings.update({"SLACK_STAGE_NETLIST": str(estimate[0]), "SLACK_STAGE_SPEF": str(estimate[1])})
+        else:
+            settings["SLACK_DEF"] = str(inputs.stage(level, stage))
         outputs[stage] = (output, settings)
 
     # The routed session names the endpoints, so it runs first.
     common.run_tools(jobs, 1, arguments.timeout)
-    reference, _ = read_slacks(routed)
+    reference, routed_paths, _ = read_slacks(routed)
     if not reference:
         raise common.CheckError(f"{routed} names no endpoint")
     common.run_tools([(common.openroad(SESSION, arguments.threads), output.with_suffix(".log"), settings)
@@ -82,8 +143,9 @@ def compare(inputs, level, stages, arguments):
 
     failures = []
     rows = []
+    split = []
     for stage, (output, _) in outputs.items():
-        slacks, missing = read_slacks(output)
+        slacks, paths, missing = read_slacks(output)
         if missing:
             failures.append(f"{level} {stage}: {len(missing)} routed endpoints are not in the stage, such as {missing[0]}")
         gaps = sorted(((slacks[name] - slack, name) for name, slack in reference.items() if name in slacks),
@@ -94,13 +156,35 @@ def compare(inputs, level, stages, arguments):
         mean = sum(gap for gap, _ in gaps) / len(gaps)
         rows.append([level, stage, clocks(stage), len(gaps), f"{mean:+.1f}",
                      f"{gaps[0][0]:+.1f}", gaps[0][1], len(over)])
+        split += cause_rows(level, stage, slacks, paths, reference, routed_paths)
         if over:
             failures.append(f"{level} {stage}: {len(over)} of {len(gaps)} endpoints are more than "
                             f"{OPTIMISM_PS:.0f} ps better than routed, worst {over[0][0]:+.1f} ps at {over[0][1]}")
     worst_routed = min(reference.values())
     print(f"{level}: {len(reference)} worst routed endpoints, from {worst_routed:.1f} ps")
     common.table(rows, ["level", "stage", "clocks", "endpoints", "mean ps", "most optimistic ps", "at", "over"])
+    print(f"{level}: mean slack gained at each stage over routed, by path class and cause (ps); the last "
+          f"column holds uncertainty with the stage margin, setup time and clock pessimism removal")
+    common.table(split, ["level", "stage", "class", "paths", "gap", "worst", "capture clock", "launch clock",
+                         "data path", "check"])
     return failures
+
+
+def cause_rows(level, stage, slacks, paths, reference, routed_paths):
+    groups = {}
+    for name, routed_slack in reference.items():
+        if name not in slacks or name not in paths or name not in routed_paths:
+            continue
+        kind = path_class(routed_paths[name][0], name, level)
+        gap = slacks[name] - routed_slack
+        groups.setdefault(kind, []).append((gap, *causes(paths[name], routed_paths[name], level)))
+    rows = []
+    for kind, entries in sorted(groups.items()):
+        count = len(entries)
+        means = [sum(entry[index] for entry in entries) / count for index in range(5)]
+        rows.append([level, stage, kind, count, f"{means[0]:+.1f}", f"{max(entry[0] for entry in entries):+.1f}",
+                     *(f"{mean:+.1f}" for mean in means[1:])])
+    return rows
 
 
 def check(arguments):
@@ -110,7 +194,7 @@ def check(arguments):
     stages = arguments.stage or list(common.PRE_ROUTE)
     print(f"setup slack at the slow corner in mode func of the {ENDPOINTS} worst routed endpoints, "
           f"{inputs.describe()}")
-    print(f"each pre-route stage ({', '.join(stages)}, parasitics estimated from placement) may be at most "
+    print(f"each pre-route stage ({', '.join(stages)}, with the flow's own estimates) may be at most "
           f"{OPTIMISM_PS:.0f} ps better than the routed, extracted slack")
     failures = []
     errors = []

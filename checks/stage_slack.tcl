@@ -39,16 +39,26 @@ if {$::env(SLACK_SOURCE) eq "routed"} {
     read_verilog $::env(SLACK_NETLIST)
     link_design $level
     read_spef $::env(SLACK_SPEF)
+} elseif {[info exists ::env(SLACK_STAGE_SPEF)]} {
+    # The stage as the flow timed it, with the parasitics that it estimated
+    read_verilog $::env(SLACK_STAGE_NETLIST)
+    link_design $level
+    read_spef $::env(SLACK_STAGE_SPEF)
 } else {
     read_def $::env(SLACK_DEF)
     source flow/common/layer_rc.tcl
     estimate_parasitics -placement
 }
 
-# Before the tree the clocks are ideal, as the flow timed that stage.
+# The stage's margin and, before the tree, its clock estimates are read as
+# the flow read them at that stage.
+source flow/common/margins.tcl
 set propagated [expr {$::env(SLACK_CLOCKS) eq "propagated"}]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built $propagated
+if {[info exists ::env(SLACK_MARGIN)]} {
+    set_stage_estimates $::env(SLACK_MARGIN) $level
+}
 read_sdc $::env(SLACK_SDC)
 if {$propagated} {
     set_propagated_clock [all_clocks]
@@ -68,6 +78,40 @@ proc endpoint {name} {
     return [expr {$pin eq "NULL" ? "" : $pin}]
 }
 
+# Each endpoint's worst path, with the clock arrivals at its launch and
+# capture, so that a gap between stages can be split into clock and data.
+# A register's launch is the clock's arrival at its clock pin, and a port's
+# or an ideal clock's the latency that the path counts from.
+proc launch_arrival {start source} {
+    set pin [sta::find_pin $start]
+    if {$::propagated && $pin ne "NULL" && ![get_property $pin is_port]} {
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+            if {[get_property $clock_pin is_register_clock]} {
+                return [get_property $clock_pin arrival_max_rise]
+            }
+        }
+    }
+    return $source
+}
+
+# The path's figures are read before the launch arrival, whose query may
+# free the path.
+proc write_endpoint {output name pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} {
+        puts $output "missing $name"
+        return
+    }
+    set start    [get_full_name [get_property $path startpoint]]
+    set slack    [sta::time_sta_ui [$path slack]]
+    set source   [sta::time_sta_ui [$path source_clk_latency]]
+    set capture  [sta::time_sta_ui [$path target_clk_delay]]
+    set arrival  [sta::time_sta_ui [$path data_arrival_time]]
+    set required [sta::time_sta_ui [$path data_required_time]]
+    set launch   [launch_arrival $start $source]
+    puts $output [format "endpoint %s %.2f %s %.2f %.2f %.2f %.2f" $name $slack $start $launch $capture $arrival $required]
+}
+
 set output [open $::env(SLACK_OUTPUT) w]
 if {$::env(SLACK_SOURCE) eq "routed"} {
     set count $::env(SLACK_COUNT)
@@ -83,7 +127,7 @@ if {$::env(SLACK_SOURCE) eq "routed"} {
             continue
         }
         dict set seen $name 1
-        puts $output [format "endpoint %s %.2f" $name [get_property [endpoint $name] slack_max]]
+        write_endpoint $output $name [endpoint $name]
     }
 } else {
     set channel [open $::env(SLACK_ENDPOINTS)]
@@ -96,7 +140,7 @@ if {$::env(SLACK_SOURCE) eq "routed"} {
         if {$pin eq ""} {
             puts $output "missing $name"
         } else {
-            puts $output [format "endpoint %s %.2f" $name [get_property $pin slack_max]]
+            write_endpoint $output $name $pin
         }
     }
     close $channel

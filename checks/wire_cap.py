@@ -6,7 +6,6 @@
 
 import argparse
 import sys
-from pathlib import Path
 
 import common
 
@@ -16,16 +15,18 @@ LENGTH_UM     = 20.0
 TOLERANCE     = 0.15
 SHARE         = 0.90
 MATCHED_SHARE = 0.90
-SESSION       = Path(__file__).with_name("wire_estimate.tcl")
+
+
+BANDS = [(20, 50), (50, 100), (100, 200), (200, float("inf"))]
 
 
 def read_lengths(path):
     lengths = {}
-    for number, line in enumerate(common.require(path, "global route lengths").read_text().splitlines(), 1):
+    for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0] == "tool":
             continue
-        if len(fields) != 4 or fields[0] != "grt:":
+        if len(fields) < 4 or fields[0] != "grt:":
             raise common.CheckError(f"{path}:{number}: unread line '{line.strip()}'")
         lengths[common.spef_name(fields[1])] = common.number(fields[2], f"{path}:{number}")
     if not lengths:
@@ -33,52 +34,54 @@ def read_lengths(path):
     return lengths
 
 
-def estimate(inputs, level, stage, threads, timeout):
-    layout, guides = inputs.global_route(level, stage)
-    folder = common.BUILD / NAME / inputs.data / level
-    parasitics = folder / "global_route.spef"
-    lengths = folder / "global_route_lengths.txt"
-    for path in (parasitics, lengths):
-        path.unlink(missing_ok=True)
-    environment = {
-        "ESTIMATE_LEVEL":    level,
-        "ESTIMATE_DEF":      str(layout),
-        "ESTIMATE_GUIDES":   str(guides),
-        "ESTIMATE_SPEF":     str(parasitics),
-        "ESTIMATE_LENGTHS":  str(lengths),
-    }
-    common.require(common.KIT, "kit restrictions, made by the flow")
-    if level == common.TOP:
-        environment["ESTIMATE_BANK_LEF"] = str(inputs.bank_abstract())
-        environment["ESTIMATE_BANK_LIB"] = str(inputs.bank_view("slow"))
-    folder.mkdir(parents=True, exist_ok=True)
-    common.run_tool(common.openroad(SESSION, threads), folder / "estimate.log", timeout, environment)
-    return layout, common.read_spef_totals(parasitics), read_lengths(lengths)
+def band(length):
+    for low, high in BANDS:
+        if low < length <= high:
+            return f"{low}-{high} um" if high != float("inf") else f"over {low} um"
+    return "short"
 
 
-def compare(inputs, level, stage, threads, timeout):
-    layout, estimated, lengths = estimate(inputs, level, stage, threads, timeout)
+def compare(inputs, level, stage):
+    """The flow's own estimate after global routing against the sign-off's
+    extraction. A net is paired only where both give it the same pins, since
+    the repairs after global routing reuse names and split nets."""
+    estimate = inputs.stage_estimate(level, stage)
+    if estimate is None:
+        raise common.CheckError(f"no estimate of {level} at {stage}")
+    _, parasitics = estimate
+    lengths = read_lengths(inputs.stage_lengths(level, stage))
+    estimated = common.read_spef_totals(parasitics)
+    estimated_pins = common.read_spef_pins(parasitics)
     extraction = inputs.spef(level, "slow")
     extracted = common.read_spef_totals(extraction)
+    extracted_pins = common.read_spef_pins(extraction)
 
     long_nets = [name for name, length in lengths.items() if length > LENGTH_UM]
     if not long_nets:
-        raise common.CheckError(f"{layout} has no net longer than {LENGTH_UM:.0f} um")
-    matched = [name for name in long_nets if name in estimated and name in extracted]
+        raise common.CheckError(f"{level} has no net longer than {LENGTH_UM:.0f} um after global routing")
+    matched = [name for name in long_nets if name in estimated and name in extracted
+               and estimated_pins.get(name) == extracted_pins.get(name)]
     within = []
     worst = []
+    bands = {}
     for name in matched:
         error = (estimated[name] - extracted[name]) / extracted[name] if extracted[name] > 0 else float("inf")
-        if abs(error) <= TOLERANCE:
+        good = abs(error) <= TOLERANCE
+        if good:
             within.append(name)
+        counts = bands.setdefault(band(lengths[name]), [0, 0])
+        counts[0] += good
+        counts[1] += 1
         worst.append((abs(error), error, name))
     worst.sort(reverse=True)
 
     share = len(within) / len(matched) if matched else 0.0
     found = len(matched) / len(long_nets)
-    print(f"{level}: global route of {layout} against {extraction}")
+    print(f"{level}: the flow's estimate {parasitics} against {extraction}")
     common.table([[f"{len(long_nets)}", f"{len(matched)}", f"{100 * found:.1f}", f"{len(within)}", f"{100 * share:.1f}"]],
                  ["nets over 20 um", "in both", "found %", "within 15 %", "share %"])
+    common.table([[name, counts[1], f"{100 * counts[0] / counts[1]:.1f}"] for name, counts in bands.items()],
+                 ["length", "nets", "within 15 %"])
     for _, error, name in worst[:5]:
         print(f"    {name}: estimate {estimated[name]:.2f} fF, extracted {extracted[name]:.2f} fF ({100 * error:+.0f}%)")
 
@@ -100,7 +103,7 @@ def check(arguments):
           f"{100 * TOLERANCE:.0f}%, and {100 * MATCHED_SHARE:.0f}% of them must be found in both")
     failures = []
     for level in arguments.level or common.LEVELS:
-        failures += compare(inputs, level, arguments.stage, arguments.threads, arguments.timeout)
+        failures += compare(inputs, level, arguments.stage)
     return failures
 
 

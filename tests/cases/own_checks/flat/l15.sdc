@@ -21,5 +21,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 set_input_delay  -clock clk -max 360 [get_ports core0_req_valid]
 set_input_delay  -clock clk -min 120 [get_ports core0_req_valid]
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+set_input_delay  -clock clk -max 4000 [get_ports scan_en]
+set_input_delay  -clock clk -min 100  [get_ports scan_en]
 set_output_delay -clock clk -max 360 [get_ports core0_rsp_valid]
 set_output_delay -clock clk -min 0   [get_ports core0_rsp_valid]

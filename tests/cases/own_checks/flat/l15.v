@@ -1,7 +1,9 @@
 module l15 (clk,
+    scan_en,
     core0_req_valid,
     core0_rsp_valid);
   input clk;
+  input scan_en;
   input core0_req_valid;
   output core0_rsp_valid;
 
@@ -18,8 +20,10 @@ module l15 (clk,
     .Y(clk_root));
   BUFx4_ASAP7_75t_R clock_east (.A(clk),
     .Y(clk_east));
-  DFFHQNx1_ASAP7_75t_R port_flop (.CLK(clk_root),
+  SDFHx1_ASAP7_75t_R port_flop (.CLK(clk_root),
     .D(core0_req_valid),
+    .SE(scan_en),
+    .SI(core0_req_valid),
     .QN(request));
   l15_bank u_bank0 (.clk(clk_root),
     .req_valid(request),
@@ -33,8 +37,10 @@ module l15 (clk,
   l15_bank u_bank3 (.clk(clk_east),
     .req_valid(hop2),
     .rsp_valid(hop3));
-  DFFHQNx1_ASAP7_75t_R response_flop (.CLK(clk_root),
+  SDFHx1_ASAP7_75t_R response_flop (.CLK(clk_root),
     .D(hop3),
+    .SE(scan_en),
+    .SI(request),
     .QN(response));
   BUFx2_ASAP7_75t_R output_buffer (.A(response),
     .Y(core0_rsp_valid));

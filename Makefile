@@ -17,6 +17,9 @@ include model/murphi/model.mk
 SIGNOFF := signoff
 LEVELS  := l15_bank l15
 
+# --record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 .PHONY: help test function early signoff signoff-l15_bank signoff-l15 pictures
 
 help:
@@ -61,14 +64,14 @@ early: l15_bank-place_global l15-synth
 # Each level is rebuilt from its sources to GDS first; the top's check of
 # levels reads the bank's run.
 signoff-l15_bank: bank-routed
-	$(SIGNOFF) run signoff/l15_bank.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/l15_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The top's power sources are the bumps that the routed layout gives; the
 # configuration includes a committed copy, which must be the same.
 signoff-l15: signoff-l15_bank top-routed
 	@cmp -s build/l15/reports/bumps.toml signoff/l15.bumps.toml || \
 	    { echo "signoff/l15.bumps.toml differs from build/l15/reports/bumps.toml: commit the new one"; exit 1; }
-	$(SIGNOFF) run signoff/l15.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/l15.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-l15 own-checks
 

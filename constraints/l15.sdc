@@ -22,28 +22,40 @@ set apb_period  [dict get {func 10000 shift 10000} $mode]
 
 create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period  [get_ports pclk]
-set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
-set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
+
+# The layout adds each stage's margin to the setup uncertainty, and before
+# the tree gives the ideal clocks their planned arrivals and skew. The
+# partitions' views already hold their own tree, so their clock pins get the
+# top's share alone. The sign-off sets none of this.
+set stage_margin [expr {[info exists ::stage_margin] ? $::stage_margin : 0}]
+set tree_skew    0
+if {[info exists ::clock_estimate_now] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set tree_skew [dict get $::clock_estimate_now skew]
+    set_clock_latency [dict get $::clock_estimate_now registers] [get_clocks {clk pclk}]
+    set_clock_latency -clock clk [dict get $::clock_estimate_now gates] [get_pins -hierarchical *u_cell/CLK]
+    set_clock_latency -clock clk [dict get $::clock_estimate_now partitions] [get_pins u_bank*/clk]
+}
+set_clock_uncertainty -setup [expr {27 + $stage_margin + $tree_skew}] [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  8 [get_clocks {clk pclk}]
 
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 
 if {$mode eq "shift"} {
-    # Shift holds the scan enable high, so every flop takes its scan input
-    # and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
     # Test mode passes the reset pins around their synchronizers, so the
-    # resets can be driven from the tester during shift.
+    # resets can be driven from the tester during shift. The scan enable is
+    # timed as an input like any other, so that it must reach every scan flop
+    # and clock gate within a shift cycle and hold there.
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # Functional operation holds test mode low, so the resets come through
     # their synchronizers and the bypass adds no path across the clocks.
     set_case_analysis 0 [get_ports test_mode]
-    # It holds the scan enable low too. In test the enable is held steady
-    # through each capture cycle, so it has no path of one core period. The
-    # layout, which runs without SIGNOFF_MODE, leaves it free so that the
-    # scan paths get their hold repair, and times its setup in no mode.
+    # It holds the scan enable low too. The layout runs one mode without
+    # SIGNOFF_MODE and leaves the enable free, so that the scan paths get
+    # their hold repair; its setup belongs to shift, whose 10 ns period leaves
+    # the tree 6 ns, and is not timed at the core period.
     if {[info exists ::env(SIGNOFF_MODE)]} {
         set_case_analysis 0 [get_ports scan_en]
     } else {
@@ -139,6 +151,17 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks 
 set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# In shift the scan enable also reaches the flops of the pclk chain, so it is
+# timed against each clock by that clock's own delay. The delay of one clock
+# does not reach the other clock's flops, which the crossing bound above
+# would otherwise hold to 909 ps.
+if {$mode eq "shift"} {
+    set_input_delay {*}$apb_side -max $test_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_side -min 0            -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # The reset pins are asserted asynchronously and released through the
 # synchronizers, so they keep only a bound on their wire delay to the

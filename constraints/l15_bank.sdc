@@ -20,17 +20,36 @@ if {![info exists ::block_views]} {
 set period [dict get {func 909 shift 10000} $mode]
 
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 27 [get_clocks clk]
-set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# The layout adds each stage's margin to the setup uncertainty, and before
+# the tree gives the ideal clock its planned arrival and skew. The sign-off
+# sets neither.
+set stage_margin [expr {[info exists ::stage_margin] ? $::stage_margin : 0}]
+set tree_skew    0
+if {[info exists ::clock_estimate_now] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set tree_skew [dict get $::clock_estimate_now skew]
+    set_clock_latency [dict get $::clock_estimate_now registers] [get_clocks clk]
+    set_clock_latency -clock clk [dict get $::clock_estimate_now gates] [get_pins -hierarchical *u_cell/CLK]
+}
+set_clock_uncertainty -setup [expr {27 + $stage_margin + $tree_skew}] [get_clocks clk]
+set_clock_uncertainty -hold  8 [get_clocks clk]
 
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 
-if {$mode eq "shift"} {
-    # Shift holds the scan enable high, so every flop takes its scan input
-    # and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
+# Shift times the scan enable as an input like any other, so that it must
+# reach every scan flop and clock gate within a shift cycle and hold there.
+# Functional operation holds it low. The layout runs one mode without
+# SIGNOFF_MODE and leaves the enable free, so that the scan paths get their
+# hold repair; its setup belongs to shift, whose 10 ns period leaves the tree
+# 6 ns, and is not timed at the core period.
+if {$mode eq "func"} {
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        set_false_path -setup -from [get_ports scan_en]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -138,7 +138,8 @@ $(BUILD)/l15/stamps/gds.inputs: $(BUILD)/l15_bank/stamps/gds.done
 # ----------------------------------------------------------------------------
 
 # Timing views one corner a session, from the routed level; the slow session
-# also writes the abstract LEF. The top reads the bank's.
+# also writes the abstract LEF. The top reads the bank's. The spef stage
+# writes the parasitics of each corner.
 # views_stages: LEVEL.
 define views_stages
 $(call stage,$(1),views_slow,final,flow/scripts/views.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),CORNER=slow,views))
@@ -146,38 +147,55 @@ $(call stage,$(1),views_fast,views_slow,flow/scripts/views.tcl $(call level_inpu
 $(call stage,$(1),views,views_fast,flow/scripts/views.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),CORNER=typical,views))
 $(call stage,$(1),sdc_func,final,flow/scripts/sdc.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),SIGNOFF_MODE=func,sdc))
 $(call stage,$(1),sdc,sdc_func,flow/scripts/sdc.tcl $(call level_inputs,$(1)),$(call pnr_command,$(1),SIGNOFF_MODE=shift,sdc))
+$(call stage,$(1),spef,final,flow/scripts/spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(call level_inputs,$(1)),$(call pnr_command,$(1),,spef))
 endef
 
 $(eval $(call views_stages,l15_bank))
 $(eval $(call views_stages,l15))
 
-# Every hand-off view of a level under build/handoff/LEVEL: GDS, LEF,
-# Liberty per corner, netlist, SPEF and SDC per mode.
-HANDOFF := $(BUILD)/handoff
+# The chip's integration takes from each level, under build/handoff/LEVEL,
+# the GDS with the kit's cells, the abstract LEF, the Liberty of each corner,
+# the final netlist, the SPEF of each corner and the SDC of each mode. Each
+# file is copied once the stage that writes it is done.
+HANDOFF  := $(BUILD)/handoff
+MANIFEST := $(HANDOFF)/manifest.json
 
-# handoff_file: LEVEL, file name, source, stamp.
-define handoff_file
+# handoff_view: LEVEL, hand-off name, file under build/LEVEL, stage.
+define handoff_view
 $(HANDOFF)/$(1)/$(2): $(BUILD)/$(1)/stamps/$(4).done
 	@mkdir -p $$(@D)
-	cp $(3) $$@
+	cp $(BUILD)/$(1)/$(3) $$@
 
 $(1)-handoff: $(HANDOFF)/$(1)/$(2)
+HANDOFF_VIEWS += $(1)/$(2)=$(BUILD)/$(1)/$(3)@$(4)
 endef
 
-define handoff_rules
+define handoff_views
 .PHONY: $(1)-handoff
-$(call handoff_file,$(1),$(1).gds,$(BUILD)/$(1)/6_final.gds,gds)
-$(call handoff_file,$(1),$(1).lef,$(BUILD)/$(1)/views/$(1).lef,views)
-$(foreach corner,slow fast typical,$(call handoff_file,$(1),$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib,views)
-)
-$(call handoff_file,$(1),$(1).v,$(BUILD)/$(1)/6_final.v,final)
-$(call handoff_file,$(1),$(1).spef,$(BUILD)/$(1)/6_final.spef,final)
-$(foreach mode,func shift,$(call handoff_file,$(1),$(1)_$(mode).sdc,$(BUILD)/$(1)/6_final_$(mode).sdc,sdc)
-)
+$(call handoff_view,$(1),$(1).gds,6_final.gds,gds)
+$(call handoff_view,$(1),$(1).lef,views/$(1).lef,views_slow)
+$(call handoff_view,$(1),$(1)_slow.lib,views/$(1)_slow.lib,views_slow)
+$(call handoff_view,$(1),$(1)_typical.lib,views/$(1)_typical.lib,views)
+$(call handoff_view,$(1),$(1)_fast.lib,views/$(1)_fast.lib,views_fast)
+$(call handoff_view,$(1),$(1).v,6_final.v,final)
+$(call handoff_view,$(1),$(1)_slow.spef,6_final_slow.spef,spef)
+$(call handoff_view,$(1),$(1)_typical.spef,6_final_typical.spef,spef)
+$(call handoff_view,$(1),$(1)_fast.spef,6_final_fast.spef,spef)
+$(call handoff_view,$(1),$(1)_func.sdc,6_final_func.sdc,sdc_func)
+$(call handoff_view,$(1),$(1)_shift.sdc,6_final_shift.sdc,sdc)
+HANDOFF_DATABASES += --database $(1)=$(BUILD)/$(1)/6_final.odb
 endef
 
-$(eval $(call handoff_rules,l15_bank))
-$(eval $(call handoff_rules,l15))
+$(eval $(call handoff_views,l15_bank))
+$(eval $(call handoff_views,l15))
+
+# The commit and the state of the tree can change while every view stays
+# the same, so the manifest is written on every call.
+$(MANIFEST): FORCE l15_bank-handoff l15-handoff
+	@python3 -B flow/scripts/manifest.py --handoff $(HANDOFF) --out $@ --tools "$(TOOL_VERSIONS)" \
+	    $(HANDOFF_DATABASES) $(HANDOFF_VIEWS)
+
+handoff: $(MANIFEST)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -216,3 +234,30 @@ top-placed: bank-placed l15-report
 bank-routed: l15_bank-gds l15_bank-views l15_bank-sdc
 top-routed: bank-routed l15-gds l15-views l15-sdc l15-bumps
 handoff: l15_bank-handoff l15-handoff
+
+# ----------------------------------------------------------------------------
+# Layer RC table
+# ----------------------------------------------------------------------------
+
+# The table is fitted to the sign-off's slow-corner extraction of both routed
+# levels, so a whole sign-off comes first. RC_SOURCE names that run in the
+# table. The fit reads the flow's own estimates of the same databases, made
+# with unit values, so that it needs no model of how the estimates draw wires.
+RC_FIT := $(BUILD)/layer_rc
+
+# unit_estimates: LEVEL, stage database, kind of estimate.
+unit_estimates = LEVEL=$(1) THREADS=$(THREADS) UNIT_STAGE=$(2) UNIT_ESTIMATE=$(3) \
+    UNIT_OUTPUT=$(RC_FIT)/$(1)/$(2) $(PLACE_ROUTE) flow/setup/unit_estimates.tcl
+
+.PHONY: layer-rc-fit
+layer-rc-fit:
+	@test -n "$(RC_SOURCE)" || { echo "layer-rc-fit: give RC_SOURCE, the run that the extraction comes from"; exit 1; }
+	$(call run_stage,l15_bank,unit_route,$(call unit_estimates,l15_bank,5_1_global_route,global_routing))
+	$(call run_stage,l15_bank,unit_placed,$(call unit_estimates,l15_bank,3_4_place_detail,placement))
+	$(call run_stage,l15_bank,unit_tree,$(call unit_estimates,l15_bank,4_1_clock_tree,placement))
+	$(call run_stage,l15,unit_route,$(call unit_estimates,l15,5_1_global_route,global_routing))
+	$(call run_stage,l15,unit_placed,$(call unit_estimates,l15,3_4_place_detail,placement))
+	$(call run_stage,l15,unit_tree,$(call unit_estimates,l15,4_1_clock_tree,placement))
+	$(or $(PYTHON),python3) -B flow/setup/fit_layer_rc.py --work $(RC_FIT) --source "$(RC_SOURCE)" \
+	    --level l15_bank=$(BUILD)/signoff/l15_bank/parasitics/SS.spef \
+	    --level l15=$(BUILD)/signoff/l15/parasitics/SS.spef

@@ -6,6 +6,7 @@
 source flow/scripts/open.tcl
 source flow/scripts/summary.tcl
 set slvt_free $place(slvt_repair)
+set stage_key place
 open_stage 3_4_place_detail {slow fast}
 
 estimate_parasitics -placement
@@ -15,6 +16,7 @@ detailed_placement
 
 # Port budgets count from the tree's mean arrival, which exists only now.
 set ::clock_tree_built 1
+set stage_key clock_tree
 read_constraints
 estimate_parasitics -placement
 
@@ -26,8 +28,12 @@ repair_design \
     -slew_margin $margin(clock_tree,slew) \
     -cap_margin  $margin(clock_tree,cap)
 
-repair_timing -setup -setup_margin $margin(clock_tree,setup)
-repair_timing -hold  -hold_margin  $margin(clock_tree,hold) -setup_margin $margin(clock_tree,setup)
+repair_timing -setup
+# Hold is repaired in full here, so that the stage's slack already pays for
+# the buffers: at the top the stock cap of a fifth of the cells stopped at
+# 10,392 buffers with hold at -81 ps into the partitions, and global routing
+# added 9,695 more, which the clock tree stage's slack never saw.
+repair_timing -hold -hold_margin $margin(clock_tree,hold) -setup_margin 0 -max_buffer_percent 60
 
 join_load_groups
 detailed_placement
@@ -36,4 +42,5 @@ estimate_parasitics -placement
 source flow/scripts/verify.tcl
 
 save_stage 4_1_clock_tree
+estimate_parasitics -placement -spef_file $build/4_1_clock_tree.spef
 write_summary 4_1_clock_tree

@@ -7,11 +7,49 @@ source flow/scripts/open.tcl
 source flow/scripts/summary.tcl
 set slvt_free $place(slvt_repair)
 set ::clock_tree_built 1
+set stage_key eco
 open_stage 5_2_route {slow fast}
 
 set reports $build/reports
 file mkdir $reports
 use_extraction_rules
+extract_for_timing
+
+# ----------------------------------------------------------------------------
+# Limits with margin, constant nets included
+# ----------------------------------------------------------------------------
+
+# The repairs pass by the nets that case analysis holds constant, while the
+# sign-off holds them to the slew limit in every mode: at the top, test_mode's
+# inverter drove 31 fF with 0.55 ns. The sign-off's extraction also read one
+# buffer input of the top at 322.7 ps against the 320 ps limit, which this
+# stage had read within it. So the limits are repaired once more with the
+# case analysis lifted and with the stage's margin, and the changed nets
+# routed again; the constraints are then read anew.
+proc cell_census {} {
+    set census [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict incr census [[$inst getMaster] getName]
+    }
+    return $census
+}
+
+unset_case_analysis [all_inputs]
+extract_for_timing
+set census [cell_census]
+global_route -start_incremental
+repair_design \
+    -slew_margin $margin(eco,slew) \
+    -cap_margin  $margin(eco,cap)
+if {[cell_census] ne $census} {
+    puts "eco: limits repaired with a margin of $margin(eco,slew)% on slew and $margin(eco,cap)% on capacitance"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_3_eco.drc.rpt
+} else {
+    global_route -end_incremental
+}
+read_constraints
 extract_for_timing
 
 # ----------------------------------------------------------------------------
@@ -64,26 +102,6 @@ if {$hold < $margin(eco,hold)} {
     extract_for_timing
 }
 
-# ----------------------------------------------------------------------------
-# Limits of constant nets
-# ----------------------------------------------------------------------------
-
-# The repairs pass by the nets that case analysis holds constant, while the
-# sign-off holds them to the slew limit in every mode: at the top, test_mode's
-# inverter drove 31 fF with 0.55 ns. With the case analysis lifted those
-# nets are repaired and routed again; the constraints are then read anew.
-unset_case_analysis [all_inputs]
-extract_for_timing
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco.constant.rpt
-if {[file size $reports/5_3_eco.constant.rpt]} {
-    puts "eco: limits broken on constant nets, see $reports/5_3_eco.constant.rpt"
-    global_route -start_incremental
-    repair_design
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $reports/5_3_eco.drc.rpt
-}
-read_constraints
 
 check_routes $reports/5_3_eco.drc.rpt
 set violations [count_markers $reports/5_3_eco.drc.rpt]

@@ -84,6 +84,9 @@ proc apply_restrictions {} {
 # nothing stops the stage instead of leaving a path unconstrained.
 proc read_constraints {} {
     global level
+    if {[info exists ::stage_key]} {
+        set_stage_estimates $::stage_key $level
+    }
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename ::$query ::loose_$query

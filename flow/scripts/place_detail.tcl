@@ -5,6 +5,7 @@
 
 source flow/scripts/open.tcl
 set slvt_free $place(slvt_repair)
+set stage_key place
 open_stage 3_3_place_global
 
 # Partial blockages have done their work in global placement; the checks of
@@ -50,10 +51,11 @@ repair_design \
     -slew_margin $margin(place,slew) \
     -cap_margin  $margin(place,cap)
 
-repair_timing -setup -setup_margin $margin(place,setup)
+repair_timing -setup
 
 detailed_placement
 check_placement -verbose
 source flow/scripts/verify.tcl
 
 save_stage 3_4_place_detail
+estimate_parasitics -placement -spef_file $build/3_4_place_detail.spef

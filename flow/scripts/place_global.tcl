@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/scripts/open.tcl
+set stage_key place
 open_stage 3_2_scan_stitch
 
 global_placement -timing_driven -density $place(density)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/scripts/open.tcl
+set stage_key place
 open_stage 2_4_scan_swap
 
 # Only the flops' places matter here, so wire length alone drives it.

@@ -7,6 +7,7 @@ source flow/scripts/open.tcl
 source flow/scripts/summary.tcl
 set slvt_free $place(slvt_repair)
 set ::clock_tree_built 1
+set stage_key global_route
 open_stage 4_1_clock_tree {slow fast}
 
 # The route stops with an error where overflow remains, so a saved stage has
@@ -24,8 +25,8 @@ global_route -start_incremental
 repair_design \
     -slew_margin $margin(global_route,slew) \
     -cap_margin  $margin(global_route,cap)
-repair_timing -setup -setup_margin $margin(global_route,setup)
-repair_timing -hold  -hold_margin  $margin(global_route,hold) -setup_margin $margin(global_route,setup)
+repair_timing -setup
+repair_timing -hold -hold_margin $margin(global_route,hold) -setup_margin 0
 join_load_groups
 detailed_placement
 global_route -end_incremental
@@ -36,4 +37,6 @@ source flow/scripts/verify.tcl
 
 save_stage 5_1_global_route
 write_guides $build/5_1_global_route.guide
+estimate_parasitics -global_routing -spef_file $build/5_1_global_route.spef
+report_wire_length -net * -global_route -file $build/5_1_global_route.lengths
 write_summary 5_1_global_route {overflow 0}

@@ -8,6 +8,23 @@
 # summary, such as overflow or router violations.
 
 # Markers in a report of the router's checker; an empty file has none.
+# Routed signal nets named as a source of a marker
+proc marker_nets {path} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set nets $name $net
+            }
+        }
+    }
+    close $channel
+    return [dict values $nets]
+}
+
 proc count_markers {path} {
     set count 0
     set channel [open $path]

@@ -1,0 +1,328 @@
+#!/usr/bin/env python3
+# ============================================================================
+# fit_layer_rc.py
+# Layer RC table fitted to the sign-off extraction
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import numpy
+
+LAYERS     = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+POWER_ONLY = {"M8": 8.4e-3, "M9": 8.9e-3}
+LENGTH_UM  = 20.0
+TOLERANCE  = 0.15
+LEAST_NETS = 50
+OUTLIER    = 3.0
+BANDS      = [(20, 50), (50, 100), (100, 200), (200, 1e9)]
+SPEF_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6, "OHM": 1.0, "KOHM": 1e3}
+
+# Via resistance in ohm per cut, as the extraction rules and the sign-off
+# take it; the table keeps it.
+VIAS = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8, "V6": 8.2, "V7": 8.2, "V8": 6.3}
+
+# Stage databases whose unit estimates the fit reads
+GLOBAL_ROUTE = "5_1_global_route"
+PLACED       = "3_4_place_detail"
+CLOCK_TREE   = "4_1_clock_tree"
+
+
+class FitError(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+def read_spef(path):
+    """Total capacitance (fF), the sum of resistances (ohm) and the pin count of every net."""
+    path = Path(path)
+    if not path.is_file():
+        raise FitError(f"missing {path}")
+    names, totals, resistance, pins = {}, {}, {}, {}
+    cap_scale = res_scale = None
+    section = None
+    current = None
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            fields = line.split()
+            if not fields:
+                continue
+            keyword = fields[0]
+            if keyword == "*C_UNIT":
+                cap_scale = float(fields[1]) * SPEF_UNITS[fields[2].upper()]
+            elif keyword == "*R_UNIT":
+                res_scale = float(fields[1]) * SPEF_UNITS[fields[2].upper()]
+            elif keyword == "*NAME_MAP":
+                section = "map"
+            elif keyword == "*D_NET":
+                if cap_scale is None or res_scale is None:
+                    raise FitError(f"{path}: D_NET before the units")
+                current = plain(names.get(fields[1], fields[1]))
+                totals[current] = float(fields[2]) * cap_scale
+                resistance[current] = 0.0
+                pins[current] = 0
+                section = None
+            elif keyword in ("*CONN", "*CAP", "*END"):
+                section = keyword
+            elif keyword == "*RES":
+                section = "res"
+            elif section == "map" and re.match(r"\*\d+$", keyword):
+                names[keyword] = fields[1]
+            elif section == "res" and len(fields) == 4:
+                resistance[current] += float(fields[3]) * res_scale
+            elif section == "*CONN" and keyword in ("*I", "*P"):
+                pins[current] += 1
+    if not totals:
+        raise FitError(f"{path} has no nets")
+    return totals, resistance, pins
+
+
+def read_kinds(path):
+    if not Path(path).is_file():
+        raise FitError(f"missing {path}")
+    kinds = {}
+    for line in Path(path).read_text().splitlines():
+        name, kind = line.rsplit(" ", 1)
+        kinds[plain(name)] = kind
+    return kinds
+
+
+def read_old(path):
+    old = {}
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"set_layer_rc\s+-layer\s+(M\d)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
+        if found:
+            old[found.group(1)] = (float(found.group(2)) * 1000, float(found.group(3)))
+    if sorted(old) != LAYERS:
+        raise FitError(f"{path} does not give every layer of {', '.join(LAYERS)}")
+    return old
+
+
+class Level:
+    """One routed level: extraction, and the flow's estimates at unit values."""
+
+    def __init__(self, name, spef, work):
+        self.name = name
+        self.capacitance, self.resistance, self.pins = read_spef(spef)
+        folder = Path(work) / name
+        route = folder / GLOBAL_ROUTE
+        self.kinds = read_kinds(route / "kinds.txt")
+        units = [read_spef(route / f"{layer}.spef") for layer in LAYERS]
+        self.via_ohms = read_spef(route / "vias.spef")[1]
+        self.route_pins = units[1][2]
+        self.route_c = {net: [unit[0].get(net, 0.0) for unit in units] for net in units[1][0]}
+        self.route_r = {net: [unit[1].get(net, 0.0) for unit in units] for net in units[1][0]}
+        self.placed = read_spef(folder / PLACED / "steiner.spef")
+        self.placed_vias = read_spef(folder / PLACED / "vias.spef")[1]
+        self.tree = read_spef(folder / CLOCK_TREE / "steiner.spef")
+        self.tree_vias = read_spef(folder / CLOCK_TREE / "vias.spef")[1]
+        self.tree_kinds = read_kinds(folder / CLOCK_TREE / "kinds.txt")
+
+    def signal(self, net):
+        return self.kinds.get(net, "SIGNAL") not in ("POWER", "GROUND", "CLOCK")
+
+    def same(self, net, pins):
+        """A net of the estimate is the routed one only with the same pins: the
+        repairs after a stage reuse names and split nets."""
+        return self.capacitance.get(net, 0) > 0 and self.pins.get(net) == pins.get(net)
+
+    def route_samples(self):
+        """Signal nets over 20 um by their global route, found in the extraction."""
+        for net, lengths in self.route_c.items():
+            if self.signal(net) and sum(lengths) > LENGTH_UM and self.same(net, self.route_pins):
+                yield net, lengths, self.route_r[net], self.via_ohms.get(net, 0.0)
+
+
+# ----------------------------------------------------------------------------
+# Fit
+# ----------------------------------------------------------------------------
+
+def relative_fit(rows, targets):
+    """Least squares of the relative error. A net whose estimate is off by more
+    than a factor of three after a plain first fit is a different net under the
+    same name, or one that routing took elsewhere, and is left out."""
+    matrix = numpy.array(rows, dtype=float)
+    values = numpy.array(targets, dtype=float)
+    first, *_ = numpy.linalg.lstsq(matrix, values, rcond=None)
+    ratio = (matrix @ first) / values
+    keep = (ratio > 1 / OUTLIER) & (ratio < OUTLIER)
+    solution, *_ = numpy.linalg.lstsq(matrix[keep] / values[keep, None], numpy.ones(int(keep.sum())), rcond=None)
+    return solution
+
+
+def fit_layers(levels):
+    rows_c, targets_c, rows_r, targets_r = [], [], [], []
+    for level in levels:
+        for net, lengths, resistances, via_ohms in level.route_samples():
+            rows_c.append(lengths)
+            targets_c.append(level.capacitance[net])
+            if level.resistance.get(net, 0) > via_ohms > 0 or (level.resistance.get(net, 0) > 0 and via_ohms == 0):
+                rows_r.append(resistances)
+                targets_r.append(level.resistance[net] - via_ohms)
+    lengths = numpy.array(rows_c)
+    used = [index for index, _ in enumerate(LAYERS) if numpy.count_nonzero(lengths[:, index] > 1.0) >= LEAST_NETS]
+    capacitance = relative_fit([[row[index] for index in used] for row in rows_c], targets_c)
+    resistance = relative_fit([[row[index] for index in used] for row in rows_r], targets_r)
+    table = {LAYERS[index]: (resistance[position], capacitance[position]) for position, index in enumerate(used)}
+    return table, len(rows_c)
+
+
+def fit_wire(levels, clock, table):
+    """One value pair for wires before routing. Capacitance is fitted to the
+    Steiner estimates. Resistance is the fitted layers' weighted by the length
+    that nets of the kind have on each after global routing, because the
+    extracted sum of a net's resistances also holds its via stacks, which the
+    table gives per cut."""
+    rows_c, targets_c = [], []
+    totals = numpy.zeros(len(LAYERS))
+    for level in levels:
+        lengths, _, pins = level.tree if clock else level.placed
+        kinds = level.tree_kinds if clock else level.kinds
+        for net, length in lengths.items():
+            kind = kinds.get(net, "SIGNAL")
+            if (kind == "CLOCK") != clock or kind in ("POWER", "GROUND") or length <= LENGTH_UM:
+                continue
+            if level.same(net, pins):
+                rows_c.append([length])
+                targets_c.append(level.capacitance[net])
+        for net, layer_lengths in level.route_c.items():
+            kind = level.kinds.get(net, "SIGNAL")
+            if (kind == "CLOCK") == clock and kind not in ("POWER", "GROUND"):
+                totals += numpy.array(layer_lengths)
+    if len(rows_c) < LEAST_NETS:
+        raise FitError(f"only {len(rows_c)} {'clock' if clock else 'signal'} nets to fit wires before routing")
+    shares = totals / totals.sum()
+    resistance = sum(share * table[layer][0] for share, layer in zip(shares, LAYERS))
+    return resistance, relative_fit(rows_c, targets_c)[0], len(rows_c), shares
+
+
+# ----------------------------------------------------------------------------
+# Correlation
+# ----------------------------------------------------------------------------
+
+def within(estimate, extracted):
+    return abs(estimate - extracted) <= TOLERANCE * extracted
+
+
+def route_shares(level, table):
+    """Share within 15% after global routing: all, by length band, by main layer."""
+    total, bands, layers = [0, 0], {}, {}
+    for net, lengths, _, _ in level.route_samples():
+        estimate = sum(length * table[layer][1] for layer, length in zip(LAYERS, lengths))
+        good = within(estimate, level.capacitance[net])
+        length = sum(lengths)
+        band = next(f"{low:.0f}-{high:.0f} um" if high < 1e9 else f"over {low:.0f} um"
+                    for low, high in BANDS if low < length <= high)
+        layer = LAYERS[max(range(len(LAYERS)), key=lambda index: lengths[index])]
+        for counts in (total, bands.setdefault(band, [0, 0]), layers.setdefault(layer, [0, 0])):
+            counts[0] += good
+            counts[1] += 1
+    return total, bands, layers
+
+
+def percent(counts):
+    return f"{100 * counts[0] / counts[1]:.1f}% of {counts[1]}" if counts[1] else "none"
+
+
+def report(levels, old, new):
+    for level in levels:
+        for label, table in (("stock table", old), ("fitted table", new)):
+            total, bands, layers = route_shares(level, table)
+            print(f"{level.name}, {label}: {percent(total)} nets within 15%")
+            print("    by length: " + ", ".join(f"{band} {percent(counts)}" for band, counts in bands.items()))
+            print("    by main layer: " + ", ".join(f"{layer} {percent(layers[layer])}"
+                                                   for layer in LAYERS if layer in layers))
+
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+def write_table(path, table, signal, clock, source):
+    lines = [
+        "# " + "=" * 76,
+        "# layer_rc.tcl",
+        "# Wire resistance and capacitance per layer, both levels",
+        "# " + "=" * 76,
+        "",
+        f"# Generated by flow/setup/fit_layer_rc.py from {source}. Resistance",
+        "# in kilohm per um and capacitance in fF per um, per um of the global",
+        "# route as the estimate draws it. M8 and M9 carry power only and take the",
+        "# extraction rules' resistance, as do the vias.",
+        "",
+        "#               layer        resistance             capacitance",
+    ]
+    for layer in LAYERS:
+        resistance, capacitance = table[layer]
+        lines.append(f"set_layer_rc    -layer {layer}    -resistance {resistance / 1000:.5e} -capacitance {capacitance:.5e}")
+    for layer, resistance in POWER_ONLY.items():
+        lines.append(f"set_layer_rc    -layer {layer}    -resistance {resistance:.1e}")
+    lines += ["", "#               via          resistance"]
+    for via, ohms in VIAS.items():
+        lines.append(f"set_layer_rc    -via {via}      -resistance {ohms / 1000:.3e}")
+    lines += [
+        "",
+        "# Before global routing, per um of the Steiner tree",
+        f"set_wire_rc -signal -resistance {signal[0] / 1000:.5e} -capacitance {signal[1]:.5e}",
+        f"set_wire_rc -clock  -resistance {clock[0] / 1000:.5e} -capacitance {clock[1]:.5e}",
+        "",
+    ]
+    Path(path).write_text("\n".join(lines))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Fit the layer RC table to extracted routed nets.")
+    parser.add_argument("--level", action="append", required=True,
+                        help="LEVEL=SPEF: the sign-off's slow-corner extraction of a routed level")
+    parser.add_argument("--table", default="flow/common/layer_rc.tcl")
+    parser.add_argument("--source", required=True, help="the run that the extraction came from")
+    parser.add_argument("--work", default="build/layer_rc")
+    arguments = parser.parse_args()
+
+    old = read_old(arguments.table)
+    levels = []
+    for entry in arguments.level:
+        name, _, spef = entry.partition("=")
+        levels.append(Level(name, spef, arguments.work))
+        print(f"{name}: {sum(1 for _ in levels[-1].route_samples())} signal nets over {LENGTH_UM:.0f} um "
+              f"by their global route, paired with {spef}")
+
+    fitted, count = fit_layers(levels)
+    table = {layer: fitted.get(layer, old[layer]) for layer in LAYERS}
+    print(f"layers fitted over {count} nets; a layer with fewer than {LEAST_NETS} nets on it keeps its value")
+    print(f"{'layer':6} {'ohm/um was':>11} {'ohm/um':>9} {'fF/um was':>10} {'fF/um':>8}")
+    for layer in LAYERS:
+        kept = "" if layer in fitted else "  kept"
+        print(f"{layer:6} {old[layer][0]:11.2f} {table[layer][0]:9.2f} {old[layer][1]:10.4f} {table[layer][1]:8.4f}{kept}")
+
+    signal = fit_wire(levels, False, table)
+    clock = fit_wire(levels, True, table)
+    for label, values in (("signal", signal), ("clock", clock)):
+        mix = ", ".join(f"{layer} {100 * share:.0f}%" for layer, share in zip(LAYERS, values[3]) if share >= 0.005)
+        print(f"before routing, {label}: {values[1]:.4f} fF/um over {values[2]} nets, {values[0]:.2f} ohm/um "
+              f"from the layers by routed length ({mix})")
+    report(levels, old, table)
+    write_table(arguments.table, table, signal, clock, arguments.source)
+    print(f"wrote {arguments.table}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except FitError as error:
+        print(f"fit_layer_rc: {error}")
+        sys.exit(1)

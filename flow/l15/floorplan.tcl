@@ -57,18 +57,21 @@ foreach {name x y orientation} $bank_plan {
 # Fill SRAMs
 # ----------------------------------------------------------------------------
 
-# Both at the east end of the spine, pins facing the fill and AXI logic
-# between them; the centre of the spine stays free for the east-west wires.
+# u_fill0 is centred under the chunk 2 and 3 fill pins of banks 1 and 3, whose
+# spine registers take the strips above and below it. No partition pin lies
+# over u_fill1, so it stands on bank 3's keep-out and leaves a single strip
+# for the region. The pins of both face the channel between them.
 set fill_master [[ord::get_db] findMaster fakeram7_64x256]
 set fill_width  [expr {double([$fill_master getWidth]) / $dbu}]
 set fill_height [expr {double([$fill_master getHeight]) / $dbu}]
-set fill_y      [expr {$spine_low + ($spine - $fill_height) / 2}]
 set fill_east   [expr {$width - $fill_width}]
 set fill_west   [expr {$fill_east - $floorplan(fill_gap) - $fill_width}]
+set centre_y    [expr {$spine_low + ($spine - $fill_height) / 2}]
+set flush_y     [expr {$spine_low + $floorplan(halo)}]
 
 set fill_plan [list \
-    [macro_instance fakeram7_64x256 {u_fill0\M}]   $fill_west   $fill_y   MY \
-    [macro_instance fakeram7_64x256 {u_fill1\M}]   $fill_east   $fill_y   R0 ]
+    [macro_instance fakeram7_64x256 {u_fill0\M}]   $fill_west   $centre_y   MY \
+    [macro_instance fakeram7_64x256 {u_fill1\M}]   $fill_east   $flush_y    R0 ]
 foreach {name x y orientation} $fill_plan {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     [$block findInst $name] setPlacementStatus FIRM
@@ -78,24 +81,27 @@ foreach {name x y orientation} $fill_plan {
 # Fill and AXI region
 # ----------------------------------------------------------------------------
 
-# The R channel's registers (beat and slot state) and the AR queue stand at
-# the east end, between and beside the fill SRAMs, next to the L2 pins.
+# Beat 1, the slot state and the AR output register, beside the L2 pins.
 # Without the region the first placement drew the slot state to the APB
 # registers at the west end, 400 um from the pins that index it, and the
-# scan chains then held it there. The placer keeps all other cells out of a
-# region, and the logic between its registers follows them in. Strips for
-# each core's port registers under its pins were tried as well: the response
-# multiplexers behind them then lost more than the outputs won.
-# The region spans the fill SRAMs' height only. In the taller spine the
-# strips above and below them are ordinary spine, for the port logic of
-# cores 3 and 7 and the spine registers of banks 1 and 3, where the region
-# had left 17 um gaps with no logic.
-set region_west [expr {$fill_west - $floorplan(fill_region)}]
+# scan chains then held it there.
+# The placer keeps other cells out of a region, and the repairs' new buffers
+# join the group of the cells that they drive. The read data slice stays out,
+# since its input multiplexers would be kept outside, and so do the spine
+# registers of banks 1 and 3, which their pins hold. In a region of their own
+# they kept fill bus buffers that also serve bank 2 (-212 ps at placement).
+# The region is north of u_fill1 because the east scan chain ends in the
+# spine's south rows. A region there kept the buffers of scan_out[19] beside
+# its last flop, and the output missed by 787 ps at placement.
+# The region starts at u_fill1's placed top edge, which place_macro snaps to
+# the grid.
+set fill_box   [[$block findInst [macro_instance fakeram7_64x256 {u_fill1\M}]] getBBox]
+set region_low [expr {double([$fill_box yMax]) / $dbu}]
 set region [odb::dbRegion_create $block fill_axi]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \
-    [expr {round($region_west * $dbu)}] [expr {round($fill_y * $dbu)}] \
-    [expr {round($width * $dbu)}]       [expr {round(($fill_y + $fill_height) * $dbu)}]
+    [expr {round($fill_east * $dbu)}] [expr {round($region_low * $dbu)}] \
+    [expr {round($width * $dbu)}]     [expr {round($spine_high * $dbu)}]
 set group [odb::dbGroup_create $region fill_axi]
 
 # Names are matched without the escapes that the database keeps before

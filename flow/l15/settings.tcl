@@ -27,23 +27,24 @@ set floorplan(halo)          2.0
 # nearer than this stretch, so it keeps 40 um clear of that edge.
 set floorplan(corner_span)   40.0
 
-# The fill SRAMs stand at the east end of the spine, one against the east
-# edge and one this far west of it.
-set floorplan(fill_gap)      25.0
+# Fill SRAMs at the east end of the spine: u_fill1 against the east edge,
+# u_fill0 this far west of it. The chunk 2 and 3 fill pins of banks 1 and 3
+# end 11.25 um short of u_fill1, and u_fill0 must span them.
+set floorplan(fill_gap)      11.0
 
-# Region at the east end for the registers that the R and AR channels reach
-# within a cycle: from this far west of the west fill SRAM to the east edge.
-# The placer keeps other cells out of it. At 40 um in the taller spine it
-# held 407 um2 of registers in 7,500 um2, and kept the port logic of cores 3
-# and 7 and the spine registers of banks 1 and 3 from under their pins.
-set floorplan(fill_region)   10.0
+# Registers that the R and AR channels reach within a cycle, in the region
+# north of u_fill1. They take 161 um2 after the scan swap, 15% of the strip.
 # Of the AR side only the output register stands there. The per-bank AR
 # queues, in the region too, sent 549 nets past the fill SRAMs from the
 # banks' miss pins.
 set floorplan(fill_members)  {
     u_fill_buf.beat*
+    u_fill_buf.u_beat1_gate*
     u_fill_buf.slot_err*
     u_fill_buf.parked*
+    u_fill_buf.park_*
+    u_fill_buf.rid_q*
+    u_fill_buf.rresp_err_q*
     u_axi_ar.ar*
 }
 

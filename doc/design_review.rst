@@ -205,3 +205,137 @@ for it and are settled in the specification as shown.
      - ``starve``, which checks that a port takes exactly 8 requests without
        a credit return, and every run, whose bench cores hold 8 entries and
        flag a response that finds none free
+
+Closure review
+==============
+
+After the first sign-off of both levels, four faults remained in the plan and
+the flow. They are listed below with the fix and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - C1
+     - The fill SRAMs stood centred in the 81 um spine, 25 um apart, so the
+       17.1 um strips above and below them and the gap between them held
+       too little logic and were plain channels over 12 um.
+     - serious
+     - The east end is laid out from its data flow (Specification, Die):
+       ``u_fill0`` centred under the fill pins of banks 1 and 3, whose spine
+       fill registers fill its strips, ``u_fill1`` on bank 3's keep-out 11 um
+       east of it, and the region ``fill_axi`` in the strip above it.
+     - run 015, own check of the channels on the placed top; run 017
+   * - C2
+     - After global routing 36.9% (bank) and 41.2% (top) of nets over 20 um
+       were within 15% of extraction. The check re-estimated the routes with
+       another model than the layout's, paired nets by name alone, and the
+       layer table was the platform's.
+     - serious
+     - The check reads the flow's own estimate and pairs nets by their pins.
+       The layer table is fitted to the sign-off's extraction by
+       ``make layer-rc-fit``. The extraction's spread between nets of one
+       length and layer keeps a per-layer table near two thirds of the
+       bank's nets and four fifths of the top's, so the target stays open.
+     - runs 011 to 015; own check ``wire_cap`` of the release run
+   * - C3
+     - Pre-route stages were up to 80.4 ps (bank) and 293.5 ps (top) more
+       optimistic than routed: margins were repair targets only, clocks
+       ideal with no estimate, and the partitions' pins clocked with the
+       registers although their views hold their own tree.
+     - serious
+     - Each stage's margin is added to the setup uncertainty. Before the tree
+       the clocks get the routed arrivals of registers, clock gates and
+       partition pins and the skew, and the tree stage repairs hold in full.
+       The bank meets the target within a few endpoints. The top's gap comes
+       from the repairs after global routing on the 400 um fill bus and from
+       hold padding, which no stage margin can cover, so its target stays
+       open.
+     - runs 012 to 016; own check ``preroute_slack`` of the release run
+   * - C4
+     - The top's ``scan_en`` was timed in no mode, so nothing showed that it
+       reached every scan flop and clock gate within a shift cycle or met
+       hold there. The bank timed its own at the core period in ``func``.
+     - serious
+     - Both levels time ``scan_en`` as data in ``shift`` and hold it at 0 in
+       ``func``; at the top it carries the delay of both clocks. The flat
+       timing check times both modes and counts the scan enables reached.
+     - run 015 (``setup/shift/SS`` -5.38 ns into the ``pclk`` chain, fixed);
+       own check ``flat_timing`` with its broken case
+
+The changed floorplan of C1 was then checked by working concrete cases
+through it: pin and wire counts through each gap, the R channel path to the
+fill SRAM pins, routing over the SRAMs and the keep-outs. Its findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1
+     - The 11 um channel between the fill SRAMs holds 4,750 cells, 77% of its
+       rows, where the plan counted the 536 cells of the read data slice.
+       1,410 of them are hold buffers: the slice is clocked 48 ps after the
+       port reference register and the SRAM clock pins 50 ps after the slice,
+       against the SRAMs' 50 ps hold. The channel's vertical tracks are 546
+       of 632 used.
+     - serious
+     - Open. The proposed fix is to clock the slice and both SRAM clock pins
+       from one leaf and to move the skid entry into ``fill_axi``. It was not
+       made, because detailed routing of the channel is clean and every
+       layout change reruns both sign-offs.
+     - run 017, detailed route and sign-off DRC
+   * - F2
+     - The strips above and below ``u_fill0`` were called regions, but no
+       region is drawn there, and a fifth of the fill registers sit in the
+       other bank's strip and cross the SRAM.
+     - minor
+     - The plan calls them open spine rows and counts the tracks over the
+       SRAM (234 of 587 on M5, 157 of 399 on M7).
+     - run 015, channel check
+   * - F3
+     - The gap table's areas ignored the keep-outs, and the region's lower
+       edge was computed from ``u_fill1``'s requested place, 0.028 um into
+       the snapped SRAM.
+     - minor
+     - Areas are row areas after the keep-outs (17% and 22%), and the region
+       starts at ``u_fill1``'s placed edge.
+     - run 017
+   * - F4
+     - The 256 read data pins of ``u_fill0`` lie in a 12.3 um band with 180
+       free M6 tracks, of which the fill bus uses 145 to 164, and the die's
+       worst congestion estimate (131%) lies at its west end.
+     - minor
+     - The plan counts that band. No layout change, since global routing has
+       no overflow there.
+     - run 017, detailed route clean
+   * - F5
+     - The plan said the 10% derate raises the SRAMs' setup and hold checks
+       to 55 ps, but the constraints derate only their delays.
+     - minor
+     - The plan now says that the checks stay at 50 ps. A derate of the
+       checks was not added.
+     - none; listed as a weakness
+   * - F6
+     - Figures of the 52 um spine stood in the plan: AXI pins over 42.9 of
+       52 um, core quarters of 113 um, 484 um of trunk to ``u_bank1``, a
+       216 um partition and the track count across the spine.
+     - minor
+     - Updated to the 475.2 x 257.04 um die.
+     - none needed
+
+The review also worked the cases that held: the strips carry 195 to 232 nets
+on about 1,020 free tracks, ``u_fill0`` 301 to 366 nets on 676 free M6
+tracks, the centre cut 3,047 nets on 4,666, the R channel meets its 402 ps
+internal share with 29.8 ps to spare, the taps and keep-outs pass, chain 19
+ends with 299.9 ps of setup slack, and the die is 122,145.4 um2.

@@ -4,33 +4,182 @@ Integration notes
 
 .. sectnum::
 
+Block
+=====
+
+boxelder-l15 is placed in the cluster as one hard block, the top ``l15``, of
+475.20 by 257.04 um (122,145 um2). Inside it four copies of the bank
+partition ``l15_bank``, each 227.23 by 88.02 um, stand 2x2 around an 81 um
+spine. The partition's views are used inside the top only and are not needed
+by the chip. Signals use M1 to M7, and M8 and M9 carry power only. The
+abstract marks every layer that the block uses as blocked over its outline.
+
+Pins
+====
+
+The pins are grouped by interface as listed below. Positions are in
+micrometres from the south-west corner along the named edge, and the exact
+pin shapes are in the hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 8 8 22 22
+
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Stretch (um)
+     - Track
+   * - ``core0_*`` to ``core2_*``
+     - 183 each
+     - north
+     - M7
+     - core N from 118.8 N to 118.8 (N + 1)
+     - every third, 0.192 um
+   * - ``core3_*``
+     - 183
+     - north
+     - M7
+     - 356.4 to 415.8
+     - every third, 0.192 um
+   * - ``core4_*`` to ``core6_*``
+     - 183 each
+     - south
+     - M7
+     - core N from 118.8 (N - 4) to 118.8 (N - 3)
+     - every third, 0.192 um
+   * - ``core7_*``
+     - 183
+     - south
+     - M7
+     - 356.4 to 415.8
+     - every third, 0.192 um
+   * - ``axi_*``
+     - 335
+     - east
+     - M6
+     - 88.02 to 169.02 (the spine)
+     - every second, 0.128 um
+   * - ``draw_done``
+     - 4
+     - west
+     - M6
+     - 88.02 to 169.02
+     - placed by the pin placer
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, APB, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - 129
+     - west
+     - M6
+     - 48.02 to 88.02
+     - placed by the pin placer
+
+The core and AXI pins take the free tracks nearest the middle of their
+stretch, in name order, and keep clear of the power straps that come near the
+edge. The pins of cores 3 and 7 keep to the west half of their quarter,
+because the fill SRAMs hold the east end of the spine and the port logic of
+those cores stands west of them.
+
 Clocks
 ======
 
-``clk`` and ``pclk`` enter at the south-west corner, beside the cluster's clock
-root. ``pclk`` is asynchronous to ``clk``. Inside the block the insertion delay
-from the ``clk`` pin to any sink is at most 595 ps and the skew at most 100 ps.
+``clk`` and ``pclk`` enter on the west edge in the stretch of the corner pins,
+beside the cluster's clock root. ``pclk`` is asynchronous to ``clk``. Inside
+the block a root buffer stands in the west channel level with the ``clk``
+pin. The insertion delay from the ``clk`` pin to any sink is at most 595 ps
+and the skew over all sinks at most 100 ps. Run 010 measured 513.5 ps and
+43.2 ps at the slow corner, with both levels flat.
 
 The port delays of the block are referenced to the mean clock arrival at its
-port registers, planned at 560 ps after the ``clk`` pin at the slow corner. The
-cores and the L2 port must clock their interface registers at that latency,
-within plus or minus 50 ps, so that they fall inside the block's skew window.
-The routed figure is given with the hand-off timing views and replaces the
-planned one: 467 ps at the slow corner (whole sign-off of run 010), with the
-port registers within 14 ps of it.
+port registers. The cores and the L2 port must clock their interface
+registers at that latency, within plus or minus 50 ps, so that they fall
+inside the block's skew window. At the slow corner the routed figure is
+467 ps after the ``clk`` pin, with the port registers within 14 ps of it (run
+010). It replaces the planned 560 ps. No figure of the typical or fast
+corner is recorded yet.
+
+Port timing
+===========
+
+The constraints give the ports the budgets below. Each budget is the maximum
+external delay against the port registers' mean clock arrival, and the
+internal share is what remains after it and 27 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 14 14
+
+   * - Ports
+     - Clock
+     - Period
+     - External delay
+     - Internal share
+   * - ``coreN_*``, ``draw_done``
+     - ``clk``
+     - 909 ps
+     - 360 ps
+     - 522 ps
+   * - ``axi_*``
+     - ``clk``
+     - 909 ps
+     - 480 ps
+     - 402 ps
+   * - APB
+     - ``pclk``
+     - 10 ns
+     - 4.0 ns
+     - 5.97 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 909 ps
+     - 90 ps
+     - 792 ps
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``pclk``
+     - 10 ns
+     - 4.0 ns
+     - 5.97 ns
+   * - every port, mode ``shift``
+     - both
+     - 10 ns
+     - 4.0 ns
+     - 5.97 ns
+
+Hold is checked with a minimum external delay of 0 and 8 ps of uncertainty.
+Every path carries 5% OCV. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs load 3 fF. The paths between ``clk`` and ``pclk`` and from the reset
+pins to the registers are bounded at 909 ps and have no hold check.
 
 Resets
 ======
 
 ``rst_n`` is the cluster reset. It must be applied together with the cores and
 the L2 port, because the block drops ``axi_arvalid`` and its outstanding reads
-at once and reloads every core's response credits. It must stay low for at
-least 16 ``clk`` cycles. ``presetn`` resets the APB side and must stay low for
-at least 4 ``pclk`` cycles. Both are asserted asynchronously, may be released
-in any order, and are synchronized inside the block.
+at once and reloads every core's response credits. ``presetn`` resets the APB
+side. Both are asserted asynchronously, may be released in any order, and are
+synchronized inside the block. Their minimum lengths are given below.
 
-APB while a cluster is held in reset
-====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 58
+
+   * - Reset
+     - Minimum low time
+     - After release
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``coreN_req_ready`` and ``axi_rready`` rise within 8 ``clk`` edges, at
+       the same edge on every core port
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - a transfer may start in the first ``pclk`` cycle, with up to 3 more
+       wait states while the APB side leaves reset
+
+From the cycle in which ``rst_n`` falls, ``coreN_req_ready``,
+``coreN_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are low. From the
+cycle in which ``presetn`` falls, ``pready`` is low. With ``test_mode`` high
+the reset pins bypass the synchronizers and drive the resets directly.
 
 An APB access to a cluster whose core domain is held in reset waits, with
 ``pready`` low, until the reset ends, and is then performed once. The APB bus
@@ -40,34 +189,214 @@ reset, and an APB bridge with a time-out will report it.
 Cores
 =====
 
-Each core must have 8 response entries, take a response in any cycle, and pulse
-``coreN_rsp_credit`` once for each entry that it frees, never before it has
-received the response. The cluster raises ``draw_done[s]`` only after every
-response of the draw on slot s has been received.
+Each core port must meet the requirements below.
 
-Scan
-====
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60
 
-The 21 chains are reached through ``scan_in[20:0]`` and ``scan_out[20:0]``,
-four per bank and five for the top (interface specification, Test). Shift runs
-with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns. In functional
-use ``scan_en`` and ``test_mode`` must be tied or driven to 0.
+   * - Item
+     - Requirement
+   * - response entries
+     - 8 per core, the port's credits at reset
+   * - ``coreN_rsp_valid``
+     - taken in any cycle, since the response has no ready
+   * - ``coreN_rsp_credit``
+     - one pulse for each entry freed, in the cycle of the response or later,
+       never more than the responses received
+   * - ``draw_done[s]``
+     - raised only after every response of the draw on slot s has been
+       received
+
+Eight credits cover a request every cycle when each response is freed in the
+cycle in which it arrives. Each cycle that a core keeps a response, and each
+cycle that a miss adds, lowers the port's rate in proportion. When a port's
+count is 0, ``coreN_req_ready`` can be high again in the second cycle after
+the credit pulse.
 
 Power
 =====
 
-The block takes VDD and VSS on its M9 straps. M8 and M9 carry power only, and
-signals use M1 to M7. The IR-drop analysis assumes that the chip places one
-bump of each rail every 50 um over the block, each with a 16 um pad on the M9
-straps. The block's share of the static drop is 3% of 0.63 V per rail, measured
-from those bumps.
+The block takes VDD and VSS on its M9 straps, 2.0 um wide with 1.0 um
+spacing, each net repeating every 6.0 um. The IR-drop analysis assumes that
+the chip places the bumps listed below.
 
-Views
-=====
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
 
-The bank partition ``l15_bank`` is hardened once and placed 4 times. Its views
-(abstract LEF, Liberty timing model from the routed layout, netlist, SPEF and
-GDS) are used inside the top and are not needed by the chip. The block hands
-off GDS, LEF, Liberty, netlist, SPEF and SDC for the top ``l15``. The SRAM
-timing views of the kit are typical only, so every figure that rests on them,
-the SRAM arcs of the Liberty models included, is an estimate.
+   * - Item
+     - Value
+   * - VDD bumps
+     - at (25 + 50 i, 25 + 50 j) um, 45 on the block
+   * - VSS bumps
+     - 25 um east of each VDD bump, 45 on the block
+   * - pad
+     - 16 um, over two whole M9 straps of its net
+
+The static drop limit is 3% of 0.63 V per rail, measured from those bumps and
+split between the levels as shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34
+
+   * - Level
+     - Share
+     - Run 010
+   * - ``l15_bank``
+     - 0.6%
+     - 0.46%
+   * - ``l15``
+     - 2.4%
+     - 1.62% (VDD), 1.90% (VSS)
+   * - both
+     - 3.0%
+     - 2.08% (VDD), 2.36% (VSS)
+
+The power figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30
+
+   * - Figure
+     - Value
+   * - data SRAMs, 16 x ``fakeram_256x128``
+     - 5 mW each, 80 mW
+   * - tag SRAMs, 16 x ``fakeram7_64x28``
+     - 1 mW each, 16 mW
+   * - fill SRAMs, 2 x ``fakeram7_64x256``
+     - 6 mW each, 12 mW
+   * - each partition, workload, TT
+     - 59.1 mW (run 010)
+   * - whole block, workload, TT
+     - 274.1 mW (run 010)
+
+The SRAM figures are taken as given, not characterized.
+
+Timing views and corners
+========================
+
+The block is signed off in the modes ``func`` and ``shift`` at the corners
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 40
+
+   * - Corner
+     - Conditions
+     - Figures quoted
+   * - SS
+     - 0.63 V, 100 C
+     - setup slack, clock insertion and arrival
+   * - TT
+     - 0.70 V, 25 C
+     - clock pin slew (at most 60 ps), power
+   * - FF
+     - 0.77 V, 0 C
+     - hold slack
+
+``make handoff`` writes the views of the top into ``build/handoff/l15``, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50
+
+   * - File
+     - Contents
+   * - ``l15.gds``
+     - layout with the cells' and the banks' layouts merged
+   * - ``l15.lef``
+     - abstract with pins, every used layer blocked
+   * - ``l15_slow.lib``, ``l15_typical.lib``, ``l15_fast.lib``
+     - timing models from the routed layout, one per corner, without driving
+       cells
+   * - ``l15.v``
+     - final netlist
+   * - ``l15.spef``
+     - parasitics of the final layout
+   * - ``l15_func.sdc``, ``l15_shift.sdc``
+     - constraints of each mode as read on the routed layout
+
+The SRAM timing views of the kit are typical only (0.70 V, 25 C), so SRAM
+arcs carry a 10% derate at every corner. Every figure that rests on them is
+an estimate. This covers the SRAM arcs of the Liberty models at SS and FF, the
+paths into and out of the SRAMs (the top's worst hold end, ``r_data[70]`` to
+the write data of ``u_fill1``, is +6.6 ps at FF in run 010), and the SRAM
+power behind the IR figures.
+
+Scan
+====
+
+The 21 chains are reached through ``scan_in[20:0]`` and ``scan_out[20:0]`` as
+shown below (interface specification, Test).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 40
+
+   * - Bits
+     - Clock
+     - Chains
+   * - [4b+3:4b], b from 0 to 3
+     - ``clk``
+     - the 4 chains of bank b
+   * - [19:16]
+     - ``clk``
+     - the top's own chains
+   * - [20]
+     - ``pclk``
+     - the top's APB-side chain
+
+Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns.
+In functional use ``scan_en`` and ``test_mode`` must be tied or driven to 0.
+At the top ``scan_en`` is not timed at the core period, so it must be held
+steady through every capture cycle. Each scan flop passes on its inverted
+output, so a chain of odd length returns its pattern inverted. Synchronizer
+flops are on no chain.
+
+Known limitations
+=================
+
+The block is signed off with the open items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 12 10
+
+   * - Item
+     - Figure
+     - Target
+     - Run
+   * - plain channels at the east end of the spine
+     - 17.1 um between ``u_fill0`` and ``u_bank1`` and between ``u_bank3``
+       and ``u_fill0``, 25.0 um between the fill SRAMs
+     - 12 um
+     - 010
+   * - wire capacitance after global routing against extraction, nets over
+       20 um within 15%
+     - 36.9% (bank), 41.2% (top), estimates high
+     - 90%
+     - 010
+   * - pre-route slack of the 200 worst routed endpoints, better than
+       routed
+     - up to 80.4 ps (bank) and 293.5 ps (top) at placement, 57.9 and
+       121.4 ps after the clock tree
+     - 30 ps
+     - 010
+   * - design rule deck
+     - a sample of the top's windows, not the whole die
+     - whole die
+     - 010
+   * - clock arrival at the port registers
+     - recorded at SS only
+     - every corner
+     - 010
+
+The spine grew from the planned 52 um to 81 um so that global routing of the
+top had no overflow (run 005), which makes the die 1.85:1 instead of the
+planned near 2:1. The fakeram SRAMs have no layout in the kit and are empty
+cells in the GDS.

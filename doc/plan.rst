@@ -678,14 +678,21 @@ the RTL the chains are not stitched and ``scan_out`` is 0.
 
 Clock gates are ``l15_icg`` wrappers with the test enable tied to ``scan_en``.
 They gate the wide load-enabled register groups: miss-status entries, response
-and fill queue entries, fill and target registers and skid buffer entries. In
-the mode ``shift``, ``scan_en`` and ``test_mode`` are held at 1 by case
-analysis. In the mode ``func`` both are held at 0 at the top, since the scan
-enable is held steady through every capture cycle and has no path of one core
-period; the bank's ``func`` mode times its ``scan_en`` at the core period and
-met it. The layout leaves the top's ``scan_en`` free so that the scan paths get
-their hold repair. The kit restrictions are generated without the platform's stock
-don't-use list, which bars the scan flops (SDF*) and clock gates (ICG*).
+and fill queue entries, fill and target registers and skid buffer entries.
+
+In the mode ``shift`` (10 ns) ``scan_en`` is timed as a data input at both
+levels, with the shift port budget of 4.0 ns, into the scan enable of every
+scan flop and the test enable of every clock gate, setup at the slow corner and
+hold at the fast one. Its tree is built by the electrical repair, which buffers
+it for fanout, slew and capacitance like any other net; the 6 ns that the
+budget leaves is over ten times what that tree takes. ``test_mode`` is held at
+1 in ``shift``. In the mode ``func`` both are held at 0 at both levels, since
+the scan enable is held steady through every capture cycle. The layout runs a
+single mode in which ``scan_en`` is free, so that the scan paths get their hold
+repair, and its setup is left to ``shift``. The flat timing check times both
+modes and confirms that ``scan_en`` reaches every scan enable through buffers
+and inverters alone. The kit restrictions are generated without the platform's
+stock don't-use list, which bars the scan flops (SDF*) and clock gates (ICG*).
 
 Floorplan
 =========
@@ -705,7 +712,8 @@ organisation. The miss-status table holds about 3,950 flops, the line state
 register about 940, so about 7,400 flops in all. At 0.36 um2 per scan flop and
 0.09 um2 for each of the other 15,600 cells, the cells take about 4,100 um2.
 The width is then (4,100 + 5,969) / (0.53 x 88.02) = 216 um. The partition is
-216 x 88.02 um until the first synthesis gives the cell area.
+216 x 88.02 um until the first synthesis gives the cell area; the routed
+partition's abstract is 227.232 x 88.02 um.
 
 In the partition (R0, pin edge south) data SRAMs 0 and 1 stand at the west end
 and 2 and 3 at the east end, full height, every one facing the logic. The west
@@ -756,14 +764,122 @@ Die
 The die is a rectangle with the long axis east-west. Banks 0 and 1 are the
 north-west and north-east partitions, and banks 2 and 3 the south-west and
 south-east ones. The south partitions are mirrored (MX), so every pin edge
-faces the spine. The spine height is the fill SRAM height, 46.8 um, plus 2.6 um
-above and below, 52 um. The die is 10 + 216 + 10 + 216 = 452 um wide and
-88.02 + 52 + 88.02 = 228.04 um high, a ratio of 1.98. The regions are listed
-below.
+faces the spine. The die is 475.2 by 257.04 um (122,145 um2, a ratio of 1.85)
+and must stay within 122,150 um2. Its sizes are derived in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 20 12 30
+   :widths: 20 18 50
+
+   * - Size
+     - Value (um)
+     - Derivation
+   * - partition
+     - 227.232 x 88.02
+     - the bank's abstract (Partition)
+   * - west and centre channels
+     - 10.368
+     - 24 steps of 0.432 um, so that every bank copy keeps its pins on the
+       top's M5 tracks
+   * - spine
+     - 81.0
+     - about 3,980 tracks across a cut on M2, M4 and M6 for the 3,170 nets
+       that cross the centre channel and the 3,420 at the east banks' pins,
+       where 52 um gave 2,560
+   * - die width
+     - 475.2
+     - 10.368 + 227.232 + 10.368 + 227.232
+   * - die height
+     - 257.04
+     - 88.02 + 81.0 + 88.02
+
+A gap between two hard objects (partitions and macros), or between one and
+the die edge, is a plain channel unless logic cells other than buffers,
+inverters, ties, taps and fill cover 10% of it. A plain channel may be at most
+12 um wide. Every wider gap must be a placement region that holds the logic
+that the data flow puts there. Over the partitions the top has only M7, so the
+channels beside them keep rows only within the spine, and the west channel
+also beside the corner pins.
+
+The spine is one placement area for the top's own logic. The centre of the
+spine stays free of macros, because every east-west top signal crosses it on
+M2, M4 and M6. The fill SRAMs stand at the east end, where the fill path
+begins. Each beat from the L2 pins on the east edge is loaded into the read
+data register slice, written into a fill SRAM, and leaves as a 512-bit line on
+the fill bus to the four spine fill registers and the fill queue. The chunk 2
+and 3 pins of banks 1 and 3 (``fill_data[511:256]``, 256 pins each on M5) face
+the spine from x = 406.2 to 430.7 um, and no partition pin or core port lies
+east of them. The fill SRAMs are therefore placed as follows.
+
+* ``u_fill0`` is centred in the spine and spans the chunk 2 and 3 pins, so
+  that the spine fill registers of those chunks stand in the strips above and
+  below it, each under its own bank's pins.
+* ``u_fill1`` stands against the east edge and on the keep-out of bank 3,
+  because no pin needs the strip below it. The strip above it is the
+  placement region ``fill_axi``, beside the L2 pins.
+* The pins of the two SRAMs face each other across a channel, which also
+  holds the read data register slice.
+
+The region ``fill_axi`` holds beat 1, the slot state of the 64 slots and the
+AR output register. Because the placer keeps every other cell out of a
+region, two groups of the east end are not members. The read data register
+slice would have its input multiplexers kept outside, and the bank fill
+registers are held in place by their own pins. The region lies north of ``u_fill1`` because the east scan
+chain ends in the spine's south rows, where a region would also hold the
+buffers of ``scan_out[19]``. The port logic of cores 3 and 7 stands west of
+the fill SRAMs, beside the arbiters and response queues that it serves,
+because the hit path runs from its skid head through an arbiter to the bank
+pins within 454.5 ps.
+
+The gaps at the east end are derived in the table below. Cell areas are taken
+from the synthesized netlist, with every flop at the size of its scan twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 16 50
+
+   * - Gap
+     - Width (um)
+     - Kind
+     - Derivation
+   * - ``u_fill0`` to ``u_bank1``, ``u_bank3`` to ``u_fill0``
+     - 17.1 each
+     - open spine rows
+     - (81.0 - 46.8) / 2. Each strip holds the 256 chunk 2 and 3 spine fill
+       registers of its bank, 93.3 um2 or 22% of its 421.9 um2 of rows after
+       the 2 um keep-outs, and would reach 10% up to 28 um tall. No region
+       is drawn, because the registers' pins hold them there.
+   * - ``u_fill0`` to ``u_fill1``
+     - 11.0
+     - channel
+     - ``u_fill1`` begins at x = 441.95 um, so ``u_fill0`` spans the pins up
+       to 430.7 um with a gap of at most 11.25 um. The channel holds the
+       SRAMs' pins and the read data register slice (536 cells, 195 um2).
+   * - ``u_fill1`` to ``u_bank1``
+     - 32.2
+     - region ``fill_axi``
+     - 81.0 - 46.8 - 2.0. Its 441 members take 161 um2, 17% of its 925 um2
+       of rows after the keep-outs.
+   * - ``u_bank3`` to ``u_fill1``
+     - 2.0
+     - plain channel
+     - the keep-out of the macros
+
+Signals cross the fill SRAMs on M5 to M7, above their obstructions. Each SRAM
+has 731 M6 tracks east-west and 692 M5 and 519 M7 tracks north-south, less
+the straps. The 512-bit fill bus leaves the channel westward on M6 over
+``u_fill0`` and through its strips, and the 335 L2 pins reach the channel on
+M6 over ``u_fill1``. The placer draws about a fifth of the chunk 2 and 3
+registers into the other bank's strip, and their wires cross ``u_fill0`` on
+M5 and M7, which at the middle of the SRAM use 234 of 587 and 157 of 399
+free tracks. The 256 read data pins of ``u_fill0`` lie in a band of 12.3 um,
+whose 180 free M6 tracks carry 145 to 164 fill bus wires westward.
+
+The regions of the die are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 20 12 30
 
    * - Region
      - Lower left (um)
@@ -772,56 +888,56 @@ below.
      - Contents
    * - west channel
      - 0, 0
-     - 10 x 228.04
+     - 10.368 x 257.04
      -
-     - clock root buffer, corner pin buffers, APB and reset logic
+     - clock root buffer, corner pin buffers, APB and reset logic, with rows
+       from y = 48.02 um to the top of the spine
    * - ``u_bank2``
-     - 10, 0
-     - 216 x 88.02
+     - 10.368, 0
+     - 227.232 x 88.02
      - MX
      - bank 2
    * - ``u_bank3``
-     - 236, 0
-     - 216 x 88.02
+     - 247.968, 0
+     - 227.232 x 88.02
      - MX
      - bank 3
    * - spine
-     - 10, 88.02
-     - 442 x 52
+     - 10.368, 88.02
+     - 464.832 x 81.0
      -
-     - port logic, arbiters, response queues, fill path, AXI, registers
+     - port logic, arbiters, response queues, fill queue and delivery, AXI,
+       registers
    * - ``u_bank0``
-     - 10, 140.02
-     - 216 x 88.02
+     - 10.368, 169.02
+     - 227.232 x 88.02
      - R0
      - bank 0
    * - ``u_bank1``
-     - 236, 140.02
-     - 216 x 88.02
+     - 247.968, 169.02
+     - 227.232 x 88.02
      - R0
      - bank 1
    * - centre channel
-     - 226, 0 and 226, 140.02
-     - 10 x 88.02 each
+     - 237.6, 0 and 237.6, 169.02
+     - 10.368 x 88.02 each
      -
-     - top cells
+     - no rows
    * - ``u_fill0``
-     - 418.75, 90.62
-     - 33.25 x 46.8
-     - R0
-     - against the east edge, facing west
-   * - ``u_fill1``
-     - 360.5, 90.62
+     - 397.7, 105.12
      - 33.25 x 46.8
      - MY
-     - 25 um west of ``u_fill0``, facing east
-
-The channels are 10 um wide, within the limit of 12 um for plain channels. In
-the spine each core's port logic sits under that core's pins, and each bank's
-arbiter, response queue and spine registers beside that bank's pins. The AXI
-registers and the fill SRAM interface sit in the 25 um between the fill SRAMs,
-and the fill queue continues west of ``u_fill1``. The centre of the spine stays
-free of macros, because every east-west top signal crosses it on M1 to M6.
+     - centred in the spine, facing east
+   * - ``u_fill1``
+     - 441.95, 90.02
+     - 33.25 x 46.8
+     - R0
+     - against the east edge and bank 3's keep-out, facing west
+   * - ``fill_axi``
+     - 441.95, 136.82
+     - 33.25 x 32.2
+     -
+     - beat 1, slot state and AR output register (441 cells)
 
 Pins
 ----
@@ -840,7 +956,7 @@ pitch of the layer.
      - Length (um)
    * - core 0 to 3 ports
      - 183 each
-     - north edge, each core in its own quarter (113 um)
+     - north edge, each core in its own quarter (118.8 um)
      - M7
      - 23.4 each
    * - core 4 to 7 ports
@@ -852,7 +968,7 @@ pitch of the layer.
      - 335
      - east edge, within the spine
      - M6
-     - 42.9 of 52
+     - 46.5 of 81
    * - clocks, resets, APB, ``draw_done``, test
      - 133
      - west edge at the south-west corner, beside the cluster's clock root
@@ -871,8 +987,11 @@ Routing across the spine
 ------------------------
 
 Above the partitions the top has only vertical M7, so every east-west signal
-crosses the spine on M2, M4 and M6. A cut clear of macros has 52 um x (1/0.036
-+ 1/0.048 + 1/0.064) = 3,340 horizontal tracks, of which M4 and M6 hold 1,895.
+crosses the spine on M2, M4 and M6. A cut clear of macros had 52 um x
+(1/0.036 + 1/0.048 + 1/0.064) = 3,340 horizontal tracks in the first spine,
+of which M4 and M6 hold 1,895. The spine of 81 um has about 5,200, less the
+straps, and global routing counts 3,047 nets on 4,666 free tracks at the
+centre cut.
 The wires that cross the centre of the spine are estimated from the bus widths
 below.
 
@@ -918,7 +1037,7 @@ split as shown below.
 
    * - Segment
      - Budget
-   * - top trunk, corner pin to each partition's clock pin (484 um to
+   * - top trunk, corner pin to each partition's clock pin (427 um to
        ``u_bank1``)
      - 300 ps
    * - partition tree, clock pin to every sink (196 um at most)
@@ -929,7 +1048,7 @@ split as shown below.
      - 595 ps
 
 The trunk is routed on M6 and M7 with a double-width rule, and 300 ps over
-484 um allows 0.62 ps per um of buffered trunk. The farthest sink, the
+427 um allows 0.70 ps per um of buffered trunk. The farthest sink, the
 north-east corner of ``u_bank1``, is 680 um of wire from the corner pin. Skew
 across all sinks of both levels may not exceed 100 ps, so the top balances its
 own sinks, the port registers included, to the latency of the routed
@@ -997,10 +1116,12 @@ Stage budgets
 -------------
 
 The SRAM timing views are typical only, so SRAM arcs carry a 10% derate, which
-makes the 218 ps read 240 ps and the 50 ps setup and hold 55 ps. The figures
+makes the 218 ps read 240 ps. The derate covers the SRAMs' delays; their setup
+and hold checks stay at 50 ps, and the hold margin at their inputs is what
+stands against a typical-only check. The figures
 that rest on them are estimates. The tightest stage is the request's B2 work,
 which holds the tag compare, the miss-status match and the outcome after a tag
-SRAM read. It has 909 - 27 - 240 - 55 = 587 ps (estimate) for the compare, the
+SRAM read. It has 909 - 27 - 240 - 50 = 592 ps (estimate) for the compare, the
 way encoding and the data SRAM address. The miss-status match starts at the
 beginning of the cycle from the B1 flops, in parallel with the SRAM read. The
 data read of B3 has 909 - 27 - 240 = 642 ps (estimate) to reach the bank output
@@ -1009,34 +1130,95 @@ register from the SRAMs at the partition ends.
 Stage margins
 -------------
 
-Both levels use one file of stage margins and one layer RC table. A margin is
-setup uncertainty added to the 27 ps at a pre-route stage, so that the stage is
-no more than 30 ps optimistic on the 200 worst routed endpoints. The starting
-values are listed below, and the first routed run sets each from the
-correlation report.
+Both levels use one file of stage margins and one layer RC table. A setup
+margin is added to the 27 ps of setup uncertainty at its stage, so that the
+stage reports its slack against it and repairs to it. It covers what the stage
+does not yet see, so that the stage is no more than 30 ps optimistic on the
+200 worst routed endpoints. Hold margins are repair targets alone.
+
+Before the clock tree the clocks are ideal. Each level then gives its clock
+the arrivals that its routed tree has, as listed below, and adds the skew
+between registers to the setup uncertainty. Only the differences between
+these arrivals change a path's slack, because port delays count from the
+clock's own latency. The clock gates lead their registers by the branch below
+them, and a partition's timing view holds its own tree, so the partitions'
+clock pins get only the top's share.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 50
+   :widths: 18 16 16 18 14
+
+   * - Level
+     - Registers
+     - Clock gates
+     - Partition pins
+     - Skew
+   * - ``l15_bank``
+     - 190 ps
+     - 130 ps
+     -
+     - 20 ps
+   * - ``l15``
+     - 475 ps
+     - 395 ps
+     - 270 ps
+     - 40 ps
+
+The margins are derived from the gap between each stage's slack and the
+routed, extracted slack of the 200 worst endpoints, split by path class and
+cause, and measured on the bank in runs 014 to 016. With 20 ps, placement was
+up to 48 ps optimistic, on data paths that later grow by hold buffers at the
+SRAM inputs, by detours, and by the sizing for area that the repair after
+global routing does on paths that meet; 40 ps brought it to 17 ps. The clock
+tree stage was up to 11, 39 and 48 ps optimistic in three runs with 20 and
+30 ps, on register paths that the same sizing slows by 50 to 80 ps, so it
+keeps 50 ps. Global routing was 11 to 12 ps pessimistic with its 10 ps, which
+make the routed repair aim a little beyond the loss of detailed routing.
+Detailed routing and the ECO keep 5 ps of setup and 5% of the slew and
+capacitance limits, because the sign-off's extraction read one buffer input
+of the top 0.8% over the slew limit that the router's had read within it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
 
    * - Stage
-     - Added margin
+     - Setup margin
+     - Hold margin
      - What the stage does not yet see
-   * - synthesis
-     - 90 ps
-     - placement, wires, clock tree
-   * - global placement
-     - 60 ps
-     - buffering, clock tree, routed wires
+   * - placement
+     - 40 ps
+     - 0 ps
+     - clock tree, hold buffers, routed wires, later sizing
    * - clock tree
-     - 30 ps
-     - routed wires
+     - 50 ps
+     - 10 ps
+     - routed wires, later sizing
    * - global route
-     - 15 ps
+     - 10 ps
+     - 5 ps
      - detailed routing and extraction
    * - detailed route
+     - 5 ps
      - 0 ps
-     - none
+     - the sign-off's extraction
+   * - ECO
+     - 5 ps
+     - 5 ps
+     - the sign-off's extraction
+
+The margins leave each stage pessimistic on average, and the figures of the
+release run are given in the runs record. That pessimism costs repair only
+where a stage's slack goes negative, and the repair after global routing
+gives back for area the slack of paths that meet, so the routed bank keeps
+little more than the global route margin on its worst paths.
+
+At the top the gap is set by structure that no single margin covers. The fill
+bus runs about 400 um from the fill SRAMs to the spine fill registers of
+banks 0 and 2, and the repairs after global routing buffer its wires for slew
+and size its drivers down, which takes up to 125 ps of slack that no
+pre-route stage sees. The hold buffers on the AXI inputs and on the partitions'
+inputs are likewise invisible before the tree, where the clocks are ideal.
 
 Power and IR drop
 -----------------
@@ -1117,6 +1299,23 @@ The flow holds the targets below.
    * - pre-route slack of the 200 worst routed endpoints, at every pre-route
        stage
      - no more than 30 ps better than routed
+
+The layer RC table is fitted to the sign-off's slow-corner extraction of both
+routed levels. The flow's own estimates of the same databases are made again
+with one layer at unit resistance and capacitance and every other at none,
+which gives each net's length on that layer as the estimate draws it. The
+capacitance and resistance of each layer are then the least-squares fit of the
+relative error over the signal nets longer than 20 um, with a net paired only
+where both sides give it the same pins and left out where a first plain fit
+is off by a factor of three. The vias keep the extraction rules' resistance.
+Before global routing a wire has no layer, so its capacitance is fitted to
+the Steiner estimate of placement, and its resistance is that of the fitted
+layers weighted by the length that routed nets of its kind have on each.
+
+The extraction spreads the capacitance of nets of one length and layer by
+about 25% either way, because a wire's coupling depends on its neighbours. A
+per-layer table therefore cannot bring 90% of nets within 15%: on the bank's
+routed lengths the best fit reaches 60% to 68%.
 
 Size
 ----

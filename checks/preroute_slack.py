@@ -154,7 +154,8 @@ def compare(inputs, level, stages, arguments):
             raise common.CheckError(f"{output} times none of the routed endpoints")
         over = [gap for gap in gaps if gap[0] > OPTIMISM_PS]
         mean = sum(gap for gap, _ in gaps) / len(gaps)
-        rows.append([level, stage, clocks(stage), len(gaps), f"{mean:+.1f}",
+        tenth = gaps[len(gaps) // 10][0]
+        rows.append([level, stage, clocks(stage), len(gaps), f"{mean:+.1f}", f"{tenth:+.1f}",
                      f"{gaps[0][0]:+.1f}", gaps[0][1], len(over)])
         split += cause_rows(level, stage, slacks, paths, reference, routed_paths)
         if over:
@@ -162,7 +163,8 @@ def compare(inputs, level, stages, arguments):
                             f"{OPTIMISM_PS:.0f} ps better than routed, worst {over[0][0]:+.1f} ps at {over[0][1]}")
     worst_routed = min(reference.values())
     print(f"{level}: {len(reference)} worst routed endpoints, from {worst_routed:.1f} ps")
-    common.table(rows, ["level", "stage", "clocks", "endpoints", "mean ps", "most optimistic ps", "at", "over"])
+    common.table(rows, ["level", "stage", "clocks", "endpoints", "mean ps", "90th percentile ps", "most optimistic ps",
+                        "at", "over"])
     print(f"{level}: mean slack gained at each stage over routed, by path class and cause (ps); the last "
           f"column holds uncertainty with the stage margin, setup time and clock pessimism removal")
     common.table(split, ["level", "stage", "class", "paths", "gap", "worst", "capture clock", "launch clock",

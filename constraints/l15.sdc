@@ -145,23 +145,19 @@ set_output_delay {*}$apb_side  -min 0            $apb_chain_out
 # ----------------------------------------------------------------------------
 
 # clk and pclk meet only in the APB handshake and its synchronizers, which
-# take any arrival; the bound of one core period keeps those wires short, and
-# hold has no meaning between unrelated clocks.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# In shift the scan enable also reaches the flops of the pclk chain, so it is
-# timed against each clock by that clock's own delay. The delay of one clock
-# does not reach the other clock's flops, which the crossing bound above
-# would otherwise hold to 909 ps.
-if {$mode eq "shift"} {
+# take any arrival; in func the bound of one core period keeps those wires
+# short, and hold has no meaning between unrelated clocks. In shift both run
+# from the tester at 10 ns, so paths between them are timed at that period,
+# the scan enable's included, which carries the delay of each clock.
+if {$mode eq "func"} {
+    set_max_delay 909 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+    set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+} else {
     set_input_delay {*}$apb_side -max $test_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$apb_side -min 0            -add_delay [get_ports scan_en]
-    set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
-    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # The reset pins are asserted asynchronously and released through the
 # synchronizers, so they keep only a bound on their wire delay to the

@@ -100,6 +100,16 @@ reason = "reserved bits of the writable registers, ignored on write and read as 
 # Functional mode only: test_mode bypasses the reset synchronizers, and in
 # shift mode scan_en holds every register's data path.
 
+# In shift test_mode takes both resets around their synchronizers, and the
+# scan enable opens the functional paths, so the resets are entries of their
+# own there.
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in shift test_mode passes both resets around their synchronizers; the tester holds them steady through every shift and capture cycle (Specification, Scan and clock gating)"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -115,17 +125,17 @@ reason = "APB reset, asserted asynchronously and released through u_reset.u_apb_
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_slave.request", "u_regs.acknowledge"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "levels of the four-phase register handshake, each through a two-flop synchronizer (u_regs.u_request_sync, u_apb_slave.u_acknowledge_sync)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_slave.address", "u_apb_slave.write", "u_apb_slave.write_data"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the transfer's fields are held from the rise of the request until the acknowledge has fallen, and the core side uses them only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.read_data", "u_regs.error"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "read data and error are held from the rise of the acknowledge until the next request, and the pclk side loads them until the synchronized acknowledge rises"

@@ -1,6 +1,6 @@
-=================================================
+==============================================
 Run 011: correlation baseline and layer RC fit
-=================================================
+==============================================
 
 The layouts of run 010 (commits bcc89e5 and bca9a36) were built again from a
 clean build folder at ``THREADS=8`` and extracted by the sign-off

@@ -1,6 +1,6 @@
-===================================================
+=====================================================
 Run 012: fitted table, checks on the flow's estimates
-===================================================
+=====================================================
 
 Both levels were built with the fitted layer table of run 011, with each
 pre-route stage writing its own estimate (``3_4_place_detail.spef``,

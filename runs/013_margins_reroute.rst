@@ -1,6 +1,6 @@
-===============================================
+==================================================
 Run 013: skew estimates, full hold repair, reroute
-===============================================
+==================================================
 
 The tree stage now repairs hold in full (``-max_buffer_percent 60``), the
 skew between registers (20 ps bank, 40 ps top) is added to setup

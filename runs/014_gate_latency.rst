@@ -1,6 +1,6 @@
-=====================================================
+=================================================
 Run 014: clock gate latency and placement margins
-=====================================================
+=================================================
 
 Before the tree the clock gates' clock pins now get the arrival that the
 routed trees gave them (130 ps against 190 ps at the bank's registers, 395

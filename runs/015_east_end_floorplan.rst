@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run 015: east end of the spine, placement margin
-===============================================
+================================================
 
 The east end of the spine was laid out again from its data flow
 (Specification, Die). ``u_fill0`` stays centred in the spine under the chunk

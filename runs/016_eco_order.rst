@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run 016: tree margin and the ECO's order
-=======================================
+========================================
 
 With the tree stage's margin at 30 ps and the ECO's new repair of the limits,
 both levels were built again.

@@ -134,3 +134,75 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um
+   * - 011
+     - both
+     - routed again, extraction only, layer table fitted
+     - as 010
+     - 0
+     - as 010
+     - 0
+     - not run
+     - as 010
+   * - 012
+     - ``l15``
+     - routed, fitted table, no stage margins
+     - -4.1 ps (check)
+     - not kept
+     - not run
+     - 0
+     - 0 (router)
+     - 475.20 x 257.04 um
+   * - 013
+     - ``l15``
+     - stopped at fill, 25 router markers
+     - not reached
+     - 
+     - 
+     - 0
+     - 25 (router)
+     - 475.20 x 257.04 um
+   * - 014
+     - ``l15``
+     - routed, clock gate latency
+     - +6.8 ps (flow)
+     - 0
+     - +5.3 ps (flow)
+     - 0
+     - 0 (router)
+     - 475.20 x 257.04 um
+   * - 015
+     - ``l15``
+     - routed, new east end, timing groups of the sign-off
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0 (router)
+     - 475.20 x 257.04 um
+   * - 016
+     - ``l15``
+     - routed, tree margin 30 ps
+     - -4.6 ps (flow)
+     - 
+     - +5.3 ps (flow)
+     - 0
+     - 0 (router)
+     - 475.20 x 257.04 um
+   * - 017
+     - ``l15_bank``
+     - sign-off, whole, PASS, clean clone
+     - +54.2 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 017
+     - ``l15``
+     - sign-off, whole, PASS, same build
+     - +4.1 ps
+     - 0
+     - +2.5 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

@@ -88,16 +88,28 @@ Clocks
 beside the cluster's clock root. ``pclk`` is asynchronous to ``clk``. Inside
 the block a root buffer stands in the west channel level with the ``clk``
 pin. The insertion delay from the ``clk`` pin to any sink is at most 595 ps
-and the skew over all sinks at most 100 ps. Run 010 measured 513.5 ps and
-43.2 ps at the slow corner, with both levels flat.
+and the skew over all sinks at most 100 ps. Run 017 measured 477.9 ps and
+43.4 ps at the slow corner, with both levels flat.
 
 The port delays of the block are referenced to the mean clock arrival at its
 port registers. The cores and the L2 port must clock their interface
 registers at that latency, within plus or minus 50 ps, so that they fall
-inside the block's skew window. At the slow corner the routed figure is
-467 ps after the ``clk`` pin, with the port registers within 14 ps of it (run
-010). It replaces the planned 560 ps. No figure of the typical or fast
-corner is recorded yet.
+inside the block's skew window. The routed figures of run 017, which replace
+the planned 560 ps, are listed below; the port registers lie within 21 ps of
+the mean at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30
+
+   * - Corner
+     - Mean arrival at the port registers
+   * - SS
+     - 430 ps
+   * - TT
+     - 337 ps
+   * - FF
+     - 284 ps
 
 Port timing
 ===========
@@ -269,9 +281,9 @@ The power figures are listed below.
    * - fill SRAMs, 2 x ``fakeram7_64x256``
      - 6 mW each, 12 mW
    * - each partition, workload, TT
-     - 59.1 mW (run 010)
+     - 59.0 mW (run 017)
    * - whole block, workload, TT
-     - 274.1 mW (run 010)
+     - 275.1 mW (run 017)
 
 The SRAM figures are taken as given, not characterized.
 
@@ -324,8 +336,8 @@ listed below.
 The SRAM timing views of the kit are typical only (0.70 V, 25 C), so SRAM
 arcs carry a 10% derate at every corner. Every figure that rests on them is
 an estimate. This covers the SRAM arcs of the Liberty models at SS and FF, the
-paths into and out of the SRAMs (the top's worst hold end, ``r_data[70]`` to
-the write data of ``u_fill1``, is +6.6 ps at FF in run 010), and the SRAM
+paths into and out of the SRAMs (the top's hold slack is +2.5 ps at FF in
+run 017), and the SRAM
 power behind the IR figures.
 
 Scan

@@ -14,71 +14,79 @@ The routed bank partition is in [doc/images/l15_bank_routed.png](doc/images/l15_
 
 ## Targets and results
 
-Both levels are signed off. The bank figures come from the whole sign-off run
-of `l15_bank` on commit bcc89e5, and the top figures from the whole run of
-`l15` on commit bca9a36, whose bank sources are the same; both ended SIGNOFF
-PASS and wrote their rows of `runs/signoff.csv` (run 010). The project's own
-checks ran on the output of those two runs (`make own-checks`, on commit
-bca9a36 with the clock check's shift fix of the next commit). Bench figures
-come from both runs.
+Both levels are signed off by run 017. `make signoff THREADS=8` from a clean
+clone of commit b93b032 built both levels to GDS and gave SIGNOFF PASS for
+`l15_bank`. The top's sign-off then failed on crossings that its
+configuration did not list in shift, which commit 9f238f6 added (no layout
+stage reads it); on the same build the top gave SIGNOFF PASS at 9f238f6, and
+`make own-checks` ran on that output. The figures below come from that run
+alone and stand in `runs/signoff.csv`.
 
 | Target | Limit | `l15_bank` | `l15` | Met |
 |---|---|---|---|---|
-| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +62.2 ps | +11.8 ps | yes |
-| Hold slack at FF, 8 ps uncertainty | at least 0 | +9.7 ps | +6.6 ps | yes |
-| Flat timing, both netlists with each copy's parasitics | setup and hold at least 0 | | +21.4 ps setup (SS), +6.6 ps hold (FF) | yes |
-| Clock insertion from the corner pin, flat | at most 595 ps | | 513.5 ps (SS) | yes |
-| Clock skew over all sinks, flat | at most 100 ps | | 43.2 ps (SS) | yes |
-| Clock slew at register pins, TT | at most 60 ps | 33.4 ps | 37.9 ps | yes |
-| SLVT share of cells | at most 25% | 0% | 9.7% | yes |
+| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +54.2 ps | +4.1 ps | yes |
+| Hold slack at FF, 8 ps uncertainty | at least 0 | +11.0 ps | +2.5 ps | yes |
+| Setup slack in shift, 10 ns, `scan_en` timed as data | at least 0 | +4.41 ns | +362.0 ps | yes |
+| Flat timing, both netlists with each copy's parasitics, func and shift | setup and hold at least 0 | | +13.0 ps setup (SS), +2.5 ps hold (FF); `scan_en` reaches all 42,765 scan enables | yes |
+| Clock insertion from the corner pin, flat | at most 595 ps | | 477.9 ps (SS) | yes |
+| Clock skew over all sinks, flat | at most 100 ps | | 43.4 ps (SS) | yes |
+| Clock slew at register pins, TT | at most 60 ps | 36.7 ps | 41.3 ps | yes |
+| SLVT share of cells | at most 25% | 0% | 22.1% | yes |
 | Partition utilization (cells, taps and macros over the core) | 53%, 50 to 56% accepted | 55.1% | | yes |
-| Plain channels at the top | at most 12 um | | 10.4 um west and centre; 17.1 and 25.0 um at the fill SRAMs | no |
-| Static IR drop, each rail, from the chip's bumps | 0.6% + 2.4% = 3% | 0.46% | 1.62% VDD, 1.90% VSS | yes (sum 2.08%, 2.36%) |
+| Plain channels at the top | at most 12 um | | 10.4 um west and centre, 11.0 and 2.0 um at the fill SRAMs; wider gaps hold 16 to 28% logic | yes |
+| Die area | at most 122,150 um2 | | 122,145 um2 | yes |
+| Static IR drop, each rail, from the chip's bumps | 0.6% + 2.4% = 3% | 0.46% | 1.62% VDD, 1.89% VSS | yes (sum 2.08%, 2.36%) |
 | Hit latency, pin to pin | at most 8 cycles | 6 | 6 | yes |
 | Sustained hits over all banks | at least 4.0 a cycle | 4.000 | 4.000 | yes |
 | Sustained line fills | at least 0.5 a cycle | 0.500 | 0.500 | yes |
-| Wire capacitance after global route against extraction | 90% of nets within 15% | 36.9% | 41.2% | no |
-| Pre-route slack of the 200 worst endpoints against routed | at most 30 ps better | +80.4 ps at placement | +293.5 ps at placement | no |
+| Wire capacitance after global route against extraction | 90% of nets within 15% | 65.5% | 76.9% | no |
+| Pre-route slack of the 200 worst endpoints against routed, worst at placement / tree / global route | at most 30 ps better | +75.9 / +37.7 / -13.3 ps (one endpoint over) | +148.8 / +182.4 / +157.8 ps | no |
 | Scan chains flush a pattern | every chain | 4 chains | 21 chains with the banks' | yes |
 | Control outputs known after reset, four-state netlist | no X | | none unknown | yes |
-| DRC and LVS | clean | clean | clean (deck on a sample of windows) | yes |
+| DRC and LVS | clean | clean | clean (deck on 250 of 1,248 windows) | yes |
 | Router violations | none | 0 | 0 | yes |
-| Synthesized cells | planned 23,000 and 16,000 | 23,358 | 37,341 (own) | top over its estimate |
+| Synthesized cells | planned 23,000 and 16,000 | 23,595 | 38,136 (own) | top over its estimate |
 
-The die is 475.2 by 257.0 um (122,145 um2, ratio 1.85:1), with partitions of
-227.2 by 88.0 um (20,001 um2) at 53% utilization placed 2x2 around an 81 um
-spine. Total power on the workload is 274 mW at the typical corner, 59.1 mW
-of it in each partition. SRAM figures rest on typical-only timing views and
-are estimates. A fill reaches the cores 9 cycles after its last AXI beat.
+The die is 475.2 by 257.04 um (ratio 1.85:1), with partitions of 227.2 by
+88.0 um placed 2x2 around an 81 um spine. Total power on the workload is
+275 mW at the typical corner, 59.0 mW of it in each partition. SRAM figures
+rest on typical-only timing views and are estimates. A fill reaches the cores
+9 cycles after its last AXI beat.
 
 ## State
 
-Both levels are routed to GDS and signed off by whole sign-off runs in modes
-`func` and `shift` at the SS, TT and FF corners. Three of the project's own
-targets are missed and stand in `signoff/pending` with their figures: the
-plain channels beside and between the fill SRAMs at the east end of the
-spine (17.1 and 25.0 um against 12 um), the correlation of global-route wire
-capacitance with extraction (the estimates are high), and the pre-route
-slack of the worst endpoints, which is optimistic against routed slack at
-placement and after the clock tree. The spine grew from the planned 52 um to
-81 um so that global routing of the top had no overflow (run 005); this
-changes the die ratio from the planned near 2:1 to 1.85:1.
+Both levels are routed to GDS and signed off in modes `func` and `shift` at
+the SS, TT and FF corners. The east end of the spine was laid out again from
+its data flow, and no plain channel is wider than 12 um. `scan_en` is timed as
+data in `shift` at both levels and held low in `func`. The layer RC table is
+fitted to the sign-off's extraction (`make layer-rc-fit`), and each stage
+reports its slack against its own margin, with clock estimates before the
+tree (Specification, Stage margins).
 
-The sign-off's deck checks a sample of the top's windows, not the whole die.
-The top's functional mode holds `scan_en` low by case analysis, while the
-bank's times its own `scan_en` at the core period (Specification, Scan and
-clock gating).
+Two targets are missed after three attempts each and stand in
+`signoff/pending`. Wire capacitance after global routing is within 15% for
+65.5% and 76.9% of nets: the extraction spreads nets of one length and layer
+by about 25% with their neighbours' coupling, which no per-layer table
+follows (runs 011 to 015). Pre-route slack is within 30 ps at every stage of
+the bank but for one clock-gate enable; at the top the hold buffers of the
+input ports and the slew repairs of the 400 um fill bus after global routing
+are seen by no earlier stage (runs 012 to 017).
 
-The RTL is ready to freeze. The testbench passes all 12 runs, reaches 100% of
-the lines at both levels and 100% and 99.6% of the branches at the bank and
-the top (the test-mode bypass of the reset synchronizer is the one branch
-not taken), and catches every mutant of both draws at both
-levels. CI runs these checks, the bank flow through global placement with its
-layout check, the equivalence of the placed bank netlist with its RTL, the
-early constraint checks and the own checks' broken cases, in about 16
-minutes on this machine (15.7 minutes on a clean clone of commit ad7cc80). The protocol models pass (`make model`).
-`make signoff` rebuilds both levels from a clean checkout and runs the
-sign-off and the project's own checks.
+The top's slack margins are thin (+4.1 ps setup, +2.5 ps hold). The sign-off's
+deck checks a sample of the top's windows. The review of the new east end
+found its channel between the fill SRAMs 77% full with hold buffers, whose
+fix (one clock leaf for the slice and both SRAMs) is not made, and the
+SRAMs' setup and hold checks carry no derate (Design review, Closure review).
+The release run with `signoff run --release` and `make handoff` at a release
+commit has not been made.
+
+The RTL is frozen. The testbench passes all 12 runs, reaches 100% of the
+lines at both levels and 100% and 99.6% of the branches at the bank and the
+top, and catches every mutant of both draws at both levels. CI runs these
+checks, the bank flow through global placement with its layout check, the
+equivalence of the placed bank netlist with its RTL, the early constraint
+checks and the own checks' broken cases, in 12 minutes on a clean clone of
+commit 9f238f6. The protocol models pass (`make model`).
 
 ## Using the repository
 
@@ -89,6 +97,8 @@ sign-off and the project's own checks.
 | `make model` | the protocol models (outside CI) |
 | `make bank`, `make top-placed` | the bank, and both levels, through placement |
 | `make signoff` | both levels to GDS, the sign-off of each, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest |
+| `make layer-rc-fit RC_SOURCE=RUN` | the layer RC table, fitted to the sign-off's extraction of both routed levels |
 
 The sign-off command `signoff` is a tool that the project needs, with
 Verilator, OpenROAD, OpenSTA, KLayout and Rumur. The synthesis, placement and

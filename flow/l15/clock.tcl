@@ -36,6 +36,81 @@ build_clock_tree
 report_cts -out_file $build/reports/clock_tree.rpt
 
 # ----------------------------------------------------------------------------
+# Fill SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The builder hangs the fill SRAMs three buffers below the branch that feeds
+# the read data slice's clock gates. With the derates on the buffers that the
+# two branches do not share, the SRAM clock pins met hold at the fast corner
+# 45 ps after the slice registers, on top of the SRAMs' 50 ps hold, and hold
+# repair filled the channel between the SRAMs with buffers. Each SRAM clock
+# pin moves up its branch to the earliest net that arrives at the slow corner
+# at most tree(sram_lead) ahead of the slice registers' mean, and the buffers
+# left without a load are removed.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_arrival {pins property} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin $property]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+set slice_pins [get_pins -hierarchical {u_fill_buf.r_data*/CLK u_fill_buf.r_skid_data*/CLK}]
+set slice_early [mean_arrival $slice_pins arrival_min_rise]
+set slice_late  [mean_arrival $slice_pins arrival_max_rise]
+puts [format "clock: slice registers %d, mean arrival %.1f ps early, %.1f ps late" \
+    [llength $slice_pins] $slice_early $slice_late]
+set moves {}
+foreach sram {u_fill0.u_macro u_fill1.u_macro} {
+    set iterm [[$block findInst $sram] findITerm clk]
+    set net   [$iterm getNet]
+    set best  ""
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set pin  [get_pins [$inst getName]/Y]
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {$late >= $slice_late - $tree(sram_lead)} {
+            set best $net
+        }
+        puts [format "clock: %s candidate %s early %.1f late %.1f" $sram [$net getName] $early $late]
+        if {![regexp {^BUF} [[$inst getMaster] getName]] } {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$best ne "" && $best ne [$iterm getNet]} {
+        lappend moves $sram [$iterm getNet] $best
+    }
+}
+foreach {sram old new} $moves {
+    set iterm [[$block findInst $sram] findITerm clk]
+    $iterm disconnect
+    $iterm connect $new
+    puts "clock: $sram clock pin from [$old getName] to [$new getName]"
+    # Buffers that drove only this pin go, up to the net that takes it now.
+    while {$old ne $new && [llength [$old getITerms]] == 1} {
+        set inst [[$old getFirstOutput] getInst]
+        set up   [[$inst findITerm A] getNet]
+        puts "clock: removed [$inst getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        set old $up
+    }
+}
+estimate_parasitics -placement
+foreach sram {u_fill0.u_macro u_fill1.u_macro} {
+    set pin [get_pins $sram/clk]
+    puts [format "clock: %s clock pin early %.1f late %.1f" $sram \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+# ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
 

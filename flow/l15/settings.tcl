@@ -67,6 +67,11 @@ set place(slvt_repair)       1
 set tree(max_skew)           40
 set tree(max_slew)           45
 
+# The fill SRAM clock pins may lead the read data slice's registers by this
+# much at the slow corner, which keeps the flat spread over all sinks within
+# the 100 ps limit with the tree's own 43 ps.
+set tree(sram_lead)          50
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -1647,6 +1647,70 @@ module l15_tb;
     end
   endtask
 
+  // Every entry of a bank holds a line that one slot allocated and another
+  // slot merged into, so each line is pinned for both. Once one of the two
+  // draws ends, four refills of each set on that slot take the three free
+  // ways and find none for the fourth, and the line stays for the other
+  // draw. Over the eight rounds every slot plays each of these parts.
+  task automatic merged_pins();
+    int          allocating [4];
+    int          merging    [4];
+    int          ended;
+    int          kept;
+    logic [35:0] lines [MSHR_ENTRIES];
+    string       what;
+
+    allocating = '{3, 0, 1, 2};
+    merging    = '{1, 2, 3, 0};
+    mark_counters();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int round = 0; round < 8; round++) begin
+        ended = round < 4 ? merging[round % 4] : allocating[round % 4];
+        kept  = round < 4 ? allocating[round % 4] : merging[round % 4];
+        what  = $sformatf("bank %0d, entries allocated by slot %0d and merged by slot %0d, slot %0d ended",
+                          bank, allocating[round % 4], merging[round % 4], ended);
+        reg_write(REG_INVALIDATE, 32'd1);
+        pulse_draw_done(4'b1111);
+
+        // Whole table allocated by one slot, then merged by the other
+        l2_defaults();
+        l2_hold_r = 1'b1;
+        for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+          lines[entry] = chunk_addr('h2_C000 + 8 * round, 16 + entry, bank, 0);
+          send(entry % CORES, lines[entry], allocating[round % 4]);
+        end
+        wait_bursts(MSHR_ENTRIES, 400, what);
+        for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+          send((entry + 3) % CORES, lines[entry] + 36'd1, merging[round % 4]);
+        end
+        while (!cores_sent()) begin
+          step();
+        end
+        step(10);
+        drain(what);
+
+        // One draw ends, its next one refills the sets
+        pulse_draw_done(4'(1 << ended));
+        for (int way = 0; way < WAYS; way++) begin
+          for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+            plan_read(chunk_addr('h2_C001 + 8 * round + way, 16 + entry, bank, way), ended, 1'b1,
+                      "refill beside a merged line");
+          end
+          check_planned($sformatf("%s, refill %0d", what, way));
+        end
+
+        // Merged lines kept for the other draw
+        for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+          plan_read(lines[entry] + 36'd2, kept, 1'b0, "merged line");
+        end
+        check_planned(what);
+        pulse_draw_done(4'b1111);
+      end
+    end
+    check_deltas("merged lines", 8 * BANKS * MSHR_ENTRIES, 5 * 8 * BANKS * MSHR_ENTRIES,
+                 8 * BANKS * MSHR_ENTRIES, 0, 8 * BANKS * MSHR_ENTRIES, 0);
+  endtask
+
   task automatic test_pins();
     logic [35:0] a;
     logic [35:0] b;
@@ -1800,6 +1864,7 @@ module l15_tb;
     check_deltas("invalidate clears pins", 1, 1, 0, 0, 0, 0);
     pulse_draw_done(4'b0001);
 
+    merged_pins();
     hit_beside_fill();
     for (int pass = 0; pass < 3; pass++) begin
       pin_census(pass);

@@ -290,11 +290,16 @@ listed below.
        against the SRAMs' 50 ps hold. The channel's vertical tracks are 546
        of 632 used.
      - serious
-     - Open. The proposed fix is to clock the slice and both SRAM clock pins
-       from one leaf and to move the skid entry into ``fill_axi``. It was not
-       made, because detailed routing of the channel is clean and every
-       layout change reruns both sign-offs.
-     - run 017, detailed route and sign-off DRC
+     - The two branches are about 11 ps apart at nominal delay, and the
+       derates on their unshared buffers make the rest. The SRAM clock pins
+       on the clock gates' leaf would lead the slice by about 70 ps at SS and
+       take the flat skew near its 100 ps limit, so each SRAM clock pin moves
+       up its branch instead, to the earliest net no more than 50 ps ahead of
+       the slice at SS. On the same placement the channel holds 1,828 cells
+       (761 hold buffers) against 1,997 (923), counted over the 11.0 by
+       31.7 um that both SRAMs face. The skid entry stays in the channel.
+     - run 019 (hold +4.1 ps, setup +18.2 ps at sign-off); own check
+       ``clock_tree`` of the release run
    * - F2
      - The strips above and below ``u_fill0`` were called regions, but no
        region is drawn there, and a fifth of the fill registers sit in the

@@ -461,6 +461,16 @@ registers are clocked level with the registers inside the banks. The nets
 from the root to the four partition clock pins form the trunk (five nets in
 run 004). They get twice the width and spacing and are kept to M6 and M7.
 
+The builder hangs the two fill SRAMs on a branch of their own, three buffers
+below the branch of the read data slice's clock gates. At the fast corner the
+derate on those unshared buffers let the SRAM clock pins meet hold 45 ps
+after the slice registers that feed them, on top of the SRAMs' own 50 ps, and
+hold repair filled the channel between the SRAMs with buffers. After the tree
+each SRAM clock pin therefore moves up its branch to the earliest net that
+arrives at the slow corner no more than 50 ps ahead of the slice registers'
+mean (``tree(sram_lead)``), and the leaf buffers left without a load are
+removed. The lead keeps the flat spread over all sinks inside 100 ps.
+
 After the tree, buffers whose loads all stand in one placement region join
 that region, the cells are legalized, and the constraints are read again with
 propagated clocks, which moves the port budgets to the tree's mean arrival.

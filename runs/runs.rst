@@ -206,3 +206,30 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um
+   * - 018
+     - ``l15_bank``
+     - sign-off, whole, release bars, PASS, one commit
+     - +54.2 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 018
+     - ``l15``
+     - sign-off, whole, release bars, PASS, one commit
+     - +4.1 ps
+     - 0
+     - +2.5 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um
+   * - 019
+     - ``l15``
+     - sign-off, whole, PASS, fill SRAM clocks moved up
+     - +18.2 ps
+     - 0
+     - +4.1 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

@@ -403,6 +403,94 @@ the stage's slack and the routed, extracted slack of the 200 worst endpoints.
 The own check ``preroute_slack`` gives that gap for placement, the clock tree
 and global routing, split by path class and cause.
 
+Correlation
+===========
+
+Two targets hold the flow's estimates before detailed routing to the
+sign-off's extraction of the routed layout (specification, Threshold voltage
+and correlation). The own check ``wire_cap`` pairs each net over 20 um of the
+flow's global-route estimate with the extracted net of the same pins, and
+``preroute_slack`` compares each pre-route stage's setup slack with the
+routed slack at the 200 worst routed endpoints. The release run, run 020,
+gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 16
+
+   * - Level
+     - Nets over 20 um
+     - Within 15%
+     - Target
+   * - ``l15_bank``
+     - 3,728
+     - 65.5%
+     - 90%
+   * - ``l15``
+     - 18,675
+     - 78.3%
+     - 90%
+
+The pre-route figures give how much better than routed each stage reads
+(positive is optimistic). The target is at most 30 ps at every endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 14 18 14 18
+
+   * - Level
+     - Stage
+     - Worst
+     - 90th percentile
+     - Mean
+     - Endpoints over
+   * - ``l15_bank``
+     - placement
+     - +75.9 ps
+     - +1.4 ps
+     - -6.7 ps
+     - 1
+   * -
+     - clock tree
+     - +37.7 ps
+     - -34.1 ps
+     - -42.4 ps
+     - 1
+   * -
+     - global route
+     - -13.3 ps
+     - -17.7 ps
+     - -26.6 ps
+     - 0
+   * - ``l15``
+     - placement
+     - +165.5 ps
+     - +111.6 ps
+     - +58.2 ps
+     - 149
+   * -
+     - clock tree
+     - +219.9 ps
+     - +66.6 ps
+     - -206.6 ps
+     - 45
+   * -
+     - global route
+     - +200.8 ps
+     - +47.3 ps
+     - -0.6 ps
+     - 27
+
+Neither target is met. The bank misses at one endpoint, the enable of a clock
+gate in the miss-status table, whose cone the repair after global routing
+rebuilt. At the top the worst endpoints after the tree are the fill bus from
+``u_fill0`` to the spine fill registers, whose 400 um wires get their slew
+repairs only once global routing has routed them, and at placement the input
+ports, whose hold buffers the tree stage adds. The means show the pessimism
+that remains: the bank's stages read 7 to 42 ps worse than routed on average, and the top's tree
+stage reads 207 ps worse, from the hold buffers that it inserts in full and
+that later stages resize.
+
 Clock trees
 ===========
 
@@ -487,20 +575,20 @@ The measured trees are given below.
      - ``l15_bank``
      - ``l15``
    * - mean clock arrival at the registers, SS
-     - 196 ps (run 007)
-     - 467 ps at the port registers (run 010)
+     - 180 ps at the port registers (run 020)
+     - 436 ps at the port registers (run 020)
    * - clock skew and port skew, sign-off
-     - 20 ps, 12.5 ps (run 003)
-     - 35 ps, 14 ps (run 010)
+     - 21.2 ps, 13.9 ps (run 020)
+     - 45.9 ps, 25.5 ps (run 020)
    * - clock pin slew, TT
-     - 33.4 ps (run 010)
-     - 37.9 ps (run 010)
+     - 36.7 ps (run 020)
+     - 43.8 ps (run 020)
    * - insertion from the ``clk`` pin, flat, SS
      -
-     - 513.5 ps (run 010)
+     - 495.0 ps (run 020)
    * - skew over all sinks of both levels, flat, SS
      -
-     - 43.2 ps (run 010)
+     - 54.6 ps (run 020)
 
 Power grid
 ==========

@@ -88,15 +88,15 @@ Clocks
 beside the cluster's clock root. ``pclk`` is asynchronous to ``clk``. Inside
 the block a root buffer stands in the west channel level with the ``clk``
 pin. The insertion delay from the ``clk`` pin to any sink is at most 595 ps
-and the skew over all sinks at most 100 ps. Run 017 measured 477.9 ps and
-43.4 ps at the slow corner, with both levels flat.
+and the skew over all sinks at most 100 ps. Run 020 measured 495.0 ps and
+54.6 ps at the slow corner, with both levels flat.
 
 The port delays of the block are referenced to the mean clock arrival at its
 port registers. The cores and the L2 port must clock their interface
 registers at that latency, within plus or minus 50 ps, so that they fall
-inside the block's skew window. The routed figures of run 017, which replace
-the planned 560 ps, are listed below; the port registers lie within 21 ps of
-the mean at the typical corner.
+inside the block's skew window. The routed figures of run 020, which replace
+the planned 560 ps, are listed below; the port registers lie within 18 ps of
+the mean at the typical corner and within 26 ps at the slow one.
 
 .. list-table::
    :header-rows: 1
@@ -105,11 +105,11 @@ the mean at the typical corner.
    * - Corner
      - Mean arrival at the port registers
    * - SS
-     - 430 ps
+     - 436 ps
    * - TT
-     - 337 ps
+     - 342 ps
    * - FF
-     - 284 ps
+     - 288 ps
 
 Port timing
 ===========
@@ -281,9 +281,9 @@ The power figures are listed below.
    * - fill SRAMs, 2 x ``fakeram7_64x256``
      - 6 mW each, 12 mW
    * - each partition, workload, TT
-     - 59.0 mW (run 017)
+     - 59.0 mW (run 020)
    * - whole block, workload, TT
-     - 275.1 mW (run 017)
+     - 273.4 mW (run 020)
 
 The SRAM figures are taken as given, not characterized.
 
@@ -336,8 +336,8 @@ listed below.
 The SRAM timing views of the kit are typical only (0.70 V, 25 C), so SRAM
 arcs carry a 10% derate at every corner. Every figure that rests on them is
 an estimate. This covers the SRAM arcs of the Liberty models at SS and FF, the
-paths into and out of the SRAMs (the top's hold slack is +2.5 ps at FF in
-run 017), and the SRAM
+paths into and out of the SRAMs (the top's hold slack is +4.1 ps at FF in
+run 020), and the SRAM
 power behind the IR figures.
 
 Scan
@@ -373,7 +373,7 @@ flops are on no chain.
 Known limitations
 =================
 
-The block is signed off with the open items below.
+The block is signed off with the open targets and the weaknesses below.
 
 .. list-table::
    :header-rows: 1
@@ -383,30 +383,29 @@ The block is signed off with the open items below.
      - Figure
      - Target
      - Run
-   * - plain channels at the east end of the spine
-     - 17.1 um between ``u_fill0`` and ``u_bank1`` and between ``u_bank3``
-       and ``u_fill0``, 25.0 um between the fill SRAMs
-     - 12 um
-     - 010
    * - wire capacitance after global routing against extraction, nets over
        20 um within 15%
-     - 36.9% (bank), 41.2% (top), estimates high
+     - @BWC@ (bank), @TWC@ (top)
      - 90%
-     - 010
+     - 020
    * - pre-route slack of the 200 worst routed endpoints, better than
-       routed
-     - up to 80.4 ps (bank) and 293.5 ps (top) at placement, 57.9 and
-       121.4 ps after the clock tree
+       routed, worst at placement, clock tree and global route
+     - bank @BPREW@; top @TPREW@
      - 30 ps
-     - 010
+     - 020
+   * - hold slack of the top at FF
+     - +4.1 ps, slice registers into ``u_fill0``, an SRAM with a typical view
+       only
+     - at least 0 ps, met
+     - 020
+   * - SRAM setup and hold checks
+     - 50 ps, not derated; only the SRAM delays carry 10%
+     - none set
+     - 020
    * - design rule deck
-     - a sample of the top's windows, not the whole die
+     - 250 of the top's 1,248 windows, a sample, not the whole die
      - whole die
-     - 010
-   * - clock arrival at the port registers
-     - recorded at SS only
-     - every corner
-     - 010
+     - 020
 
 The spine grew from the planned 52 um to 81 um so that global routing of the
 top had no overflow (run 005), which makes the die 1.85:1 instead of the

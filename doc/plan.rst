@@ -1052,7 +1052,10 @@ The trunk is routed on M6 and M7 with a double-width rule, and 300 ps over
 north-east corner of ``u_bank1``, is 680 um of wire from the corner pin. Skew
 across all sinks of both levels may not exceed 100 ps, so the top balances its
 own sinks, the port registers included, to the latency of the routed
-partition's timing view, about 300 + 260 = 560 ps.
+partition's timing view, about 300 + 260 = 560 ps. The two fill SRAMs are
+the exception. They are clocked up to 50 ps at SS ahead of the read data
+slice that writes them, so that the slice's data needs less padding for
+their 50 ps hold, and that lead is part of the 100 ps.
 
 Port timing
 -----------

@@ -84,3 +84,8 @@ course from the same placement, not from a margin that the clock change
 earns. The worst hold
 path is still a slice register into ``u_fill0`` (+4.1 ps), now at the hold
 repair's own target. The figures were written to ``runs/signoff.csv``.
+
+The own checks on this output gave the results that run 020 lists, the same
+files: flat clock insertion 495.0 ps and skew 54.6 ps at SS (limits 595 and
+100 ps), flat timing +26.6 ps setup and +4.1 ps hold, and the two
+correlation misses.

@@ -233,3 +233,21 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um
+   * - 020
+     - ``l15_bank``
+     - release 1.0, sign-off whole, release bars, PASS
+     - +54.2 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 020
+     - ``l15``
+     - release 1.0, sign-off whole, release bars, PASS
+     - +18.2 ps
+     - 0
+     - +4.1 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

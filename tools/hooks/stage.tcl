@@ -47,12 +47,21 @@ proc extract_for_timing {} {
     extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
 }
 
-# Rounds of repair on extracted wires, each routed and extracted again
-proc repair_on_routes {setup_margin hold_margin drc_report} {
+# Hold repair that pads only the ends that miss the margin. By default it also
+# pads ends that meet the margin narrowly, which put 1,099 buffers into the
+# bank at global routing for 60 ends that missed.
+proc repair_hold {hold_margin args} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$args
+}
+
+# Rounds of repair on extracted wires, each routed and extracted again. Hold
+# is repaired after the rounds, by the flow's own step, because the rounds'
+# hold repair would take any buffer.
+proc repair_on_routes {setup_margin drc_report} {
     global kit
     repair_routed_timing \
         -setup_margin $setup_margin \
-        -hold_margin  $hold_margin \
+        -skip_hold \
         -extract_args [list -ext_model_file $kit(rcx_rules)] \
         -route_args   [list -output_drc $drc_report]
 }

@@ -33,7 +33,9 @@ repair_timing -setup
 # the buffers: at the top the stock cap of a fifth of the cells stopped at
 # 10,392 buffers with hold at -81 ps into the partitions, and global routing
 # added 9,695 more, which the clock tree stage's slack never saw.
-repair_timing -hold -hold_margin $margin(clock_tree,hold) -setup_margin 0 -max_buffer_percent 60
+with_hold_buffers {
+    repair_hold $margin(clock_tree,hold) -setup_margin 0 -max_buffer_percent 60
+}
 
 join_load_groups
 detailed_placement

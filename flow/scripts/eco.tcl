@@ -81,27 +81,17 @@ if {[file size $reports/5_3_eco.before.rpt]} {
 # a round that ends worse is taken back.
 if {[llength $misses]} {
     puts "eco: [join $misses {, }]"
-    repair_on_routes $margin(eco,setup) $margin(eco,hold) $reports/5_3_eco.drc.rpt
+    repair_on_routes $margin(eco,setup) $reports/5_3_eco.drc.rpt
+    repair_hold_on_routes $margin(eco,hold) $reports/5_3_eco.drc.rpt
 } else {
     puts "eco: setup, hold and limits are met at both corners"
 }
 
-# Hold ends that the rounds leave, because each cure would cost setup on the
-# same ends, are cured on their own and may take setup below the margin: on
+# Hold ends that the first hold repair leaves, because each cure would cost
+# setup on the same ends, are cured on their own and may take setup below the margin: on
 # the top's ends from axi_rdata into the fill SRAMs the sign-off read setup
 # 18 ps better and hold 7 ps worse than this stage's extraction.
-set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-if {$hold < $margin(eco,hold)} {
-    puts [format "eco: hold %.1f ps at fast after the rounds" $hold]
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $margin(eco,hold) -allow_setup_violations
-    join_load_groups
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $reports/5_3_eco.drc.rpt
-    extract_for_timing
-}
-
+repair_hold_on_routes $margin(eco,hold) $reports/5_3_eco.drc.rpt -allow_setup_violations
 
 check_routes $reports/5_3_eco.drc.rpt
 set violations [count_markers $reports/5_3_eco.drc.rpt]

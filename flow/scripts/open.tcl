@@ -76,6 +76,56 @@ proc apply_restrictions {} {
     }
 }
 
+# Hold repair draws from the kit's hold buffers alone, all of them RVT. The
+# HB delay cells fall under the fractional-drive bar and are freed only here,
+# and every other buffer is barred for the call.
+proc with_hold_buffers {body} {
+    global kit
+    set barred {}
+    foreach cell [get_lib_cells {*/BUF* */HB*}] {
+        if {[get_name $cell] ni $kit(hold_buffers) && ![get_property $cell dont_use]} {
+            lappend barred $cell
+        }
+    }
+    set freed [get_lib_cells [lmap name $kit(hold_buffers) { string cat */ $name }]]
+    set_dont_use $barred
+    unset_dont_use $freed
+    catch {uplevel 1 $body} message options
+    unset_dont_use $barred
+
+    # Later setup repair would size them off the list, to SLVT too.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach name $kit(hold_buffers) {
+        if {$name in $kit(dont_use)} {
+            set_dont_use [get_lib_cells */$name]
+        }
+    }
+    return -options $options $message
+}
+
+# Hold repair on a routed level where the fast corner misses the margin; the
+# touched nets are routed and extracted again.
+proc repair_hold_on_routes {hold_margin drc_report args} {
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    if {$hold >= $hold_margin} {
+        return
+    }
+    puts [format "hold: %.1f ps at fast against a margin of %.1f ps" $hold $hold_margin]
+    global_route -start_incremental
+    with_hold_buffers {
+        repair_hold $hold_margin {*}$args
+    }
+    join_load_groups
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report
+    extract_for_timing
+}
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -86,6 +136,19 @@ proc read_constraints {} {
     global level
     if {[info exists ::stage_key]} {
         set_stage_estimates $::stage_key $level
+    }
+    # A second reading keeps the latencies that the first one set on the
+    # clock gates and partitions for the tree to come, and every register
+    # behind them would stay ideal through the tree stage's repairs: 12,958
+    # clock pins at the top in release 1.0.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [all_clocks]]} {
+        unset_clock_latency [all_clocks]
+        set planned [concat [get_pins -quiet -hierarchical *u_cell/CLK] [get_pins -quiet u_bank*/clk]]
+        if {[llength $planned]} {
+            foreach clock [all_clocks] {
+                unset_clock_latency -clock $clock $planned
+            }
+        }
     }
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {

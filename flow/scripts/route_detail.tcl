@@ -22,7 +22,8 @@ detailed_route \
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-repair_on_routes $margin(route,setup) $margin(route,hold) $reports/5_2_route.drc.rpt
+repair_on_routes $margin(route,setup) $reports/5_2_route.drc.rpt
+repair_hold_on_routes $margin(route,hold) $reports/5_2_route.drc.rpt
 
 check_routes $reports/5_2_route.drc.rpt
 set violations [count_markers $reports/5_2_route.drc.rpt]

@@ -26,7 +26,9 @@ repair_design \
     -slew_margin $margin(global_route,slew) \
     -cap_margin  $margin(global_route,cap)
 repair_timing -setup
-repair_timing -hold -hold_margin $margin(global_route,hold) -setup_margin 0
+with_hold_buffers {
+    repair_hold $margin(global_route,hold) -setup_margin 0
+}
 join_load_groups
 detailed_placement
 global_route -end_incremental

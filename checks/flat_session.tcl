@@ -72,11 +72,14 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built $propagated
 read_sdc $::env(FLAT_SDC)
 
-# The SRAM views are typical only, so they carry 10% at every corner.
+# The SRAM views are typical only, so their arcs and checks carry 10% at every
+# corner, as in the constraints of each level.
 set srams [get_lib_cells -quiet */fakeram*]
 if {[llength $srams]} {
     set_timing_derate -early -cell_delay 0.90 $srams
     set_timing_derate -late  -cell_delay 1.10 $srams
+    set_timing_derate -early -cell_check 1.10 $srams
+    set_timing_derate -late  -cell_check 1.10 $srams
 }
 if {$propagated} {
     set_propagated_clock [all_clocks]

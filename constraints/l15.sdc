@@ -72,10 +72,15 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The fill SRAMs have a typical view only, so their arcs carry 10%.
+# The fill SRAMs have a typical view only, so their arcs and their setup and
+# hold checks carry 10%. The timer takes the early factor for a hold check and
+# the late one for a setup check, and the longer check is the pessimistic side
+# of both.
 set srams [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late  -cell_delay 1.10 $srams
+set_timing_derate -early -cell_check 1.10 $srams
+set_timing_derate -late  -cell_check 1.10 $srams
 
 # ----------------------------------------------------------------------------
 # Boundary

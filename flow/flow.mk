@@ -111,7 +111,7 @@ gds_command = $(STREAM) flow/scripts/gds.py --kit $(KIT) --def $(BUILD)/$(1)/6_f
     --empty fakeram --out $(BUILD)/$(1)/6_final.gds
 
 define route_stages
-$(call stage,$(1),clock_tree,place_detail,flow/scripts/clock_tree.tcl flow/$(1)/clock.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,clock_tree))
+$(call stage,$(1),clock_tree,place_detail,flow/scripts/clock_tree.tcl flow/scripts/scan_order.tcl flow/$(1)/clock.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,clock_tree))
 $(call stage,$(1),global_route,clock_tree,flow/scripts/route_global.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,route_global))
 $(call stage,$(1),detail_route,global_route,flow/scripts/route_detail.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,route_detail))
 $(call stage,$(1),eco,detail_route,flow/scripts/eco.tcl $(call route_inputs,$(1)),$(call pnr_command,$(1),,eco))

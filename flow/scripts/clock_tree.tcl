@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 set stage_key clock_tree
 read_constraints
 estimate_parasitics -placement
+source flow/scripts/scan_order.tcl
 
 # ----------------------------------------------------------------------------
 # Repair at both corners

@@ -347,32 +347,44 @@ def read_spef_totals(path):
 
 
 def read_spef_pins(path):
-    """Number of pins and ports on every net, by the CONN sections."""
+    """Pins (instance:pin) and ports of every net, by the CONN sections."""
     names = {}
     pins = {}
     current = None
+    delimiter = ":"
     in_map = in_conn = False
     with open(require(path, "parasitics"), errors="replace") as stream:
-        for line in stream:
+        for number_, line in enumerate(stream, 1):
             if not line.startswith("*"):
                 continue
             fields = line.split()
             keyword = fields[0]
-            if keyword == "*NAME_MAP":
+            if keyword == "*DELIMITER" and len(fields) == 2:
+                delimiter = fields[1]
+            elif keyword == "*NAME_MAP":
                 in_map = True
             elif keyword == "*D_NET":
                 in_map = False
                 current = spef_name(names.get(fields[1], fields[1]))
-                pins[current] = 0
+                pins[current] = set()
             elif keyword == "*CONN":
                 in_conn = True
             elif keyword in ("*CAP", "*RES", "*END"):
                 in_conn = False
             elif in_conn and keyword in ("*I", "*P"):
-                pins[current] += 1
+                if len(fields) < 3:
+                    raise CheckError(f"{path}:{number_}: unread line '{line.strip()}'")
+                if keyword == "*I":
+                    instance, found, pin = fields[1].rpartition(delimiter)
+                    if not found:
+                        raise CheckError(f"{path}:{number_}: no pin in '{line.strip()}'")
+                    name = names.get(instance, instance) + delimiter + pin
+                else:
+                    name = names.get(fields[1], fields[1])
+                pins[current].add(spef_name(name))
             elif in_map and re.match(r"\*\d+$", keyword) and len(fields) == 2:
                 names[keyword] = fields[1]
-    return pins
+    return {net: frozenset(found) for net, found in pins.items()}
 
 
 # ----------------------------------------------------------------------------

@@ -43,8 +43,13 @@ def band(length):
 
 def compare(inputs, level, stage):
     """The flow's own estimate after global routing against the sign-off's
-    extraction. A net is paired only where both give it the same pins, since
-    the repairs after global routing reuse names and split nets."""
+    extraction. A net is paired only where both give it the same pins, by
+    instance and pin name.
+
+    The repairs of the routed stages split long nets with a buffer, and the
+    driver's part keeps the net's name while the rest of the wire moves to
+    the buffer's new net. Counting pins alone pairs a stub of a few um with
+    the whole wire of the estimate."""
     estimate = inputs.stage_estimate(level, stage)
     if estimate is None:
         raise common.CheckError(f"no estimate of {level} at {stage}")
@@ -59,8 +64,9 @@ def compare(inputs, level, stage):
     long_nets = [name for name, length in lengths.items() if length > LENGTH_UM]
     if not long_nets:
         raise common.CheckError(f"{level} has no net longer than {LENGTH_UM:.0f} um after global routing")
-    matched = [name for name in long_nets if name in estimated and name in extracted
-               and estimated_pins.get(name) == extracted_pins.get(name)]
+    in_both = [name for name in long_nets if name in estimated and name in extracted]
+    matched = [name for name in in_both if estimated_pins.get(name) == extracted_pins.get(name)]
+    split = len(in_both) - len(matched)
     within = []
     worst = []
     bands = {}
@@ -78,8 +84,13 @@ def compare(inputs, level, stage):
     share = len(within) / len(matched) if matched else 0.0
     found = len(matched) / len(long_nets)
     print(f"{level}: the flow's estimate {parasitics} against {extraction}")
-    common.table([[f"{len(long_nets)}", f"{len(matched)}", f"{100 * found:.1f}", f"{len(within)}", f"{100 * share:.1f}"]],
-                 ["nets over 20 um", "in both", "found %", "within 15 %", "share %"])
+    common.table([[f"{len(long_nets)}", f"{len(in_both)}", f"{split}", f"{len(matched)}", f"{100 * found:.1f}",
+                   f"{len(within)}", f"{100 * share:.1f}"]],
+                 ["nets over 20 um", "in both", "pins differ", "compared", "found %", "within 15 %", "share %"])
+    if split:
+        print(f"  {split} {'net' if split == 1 else 'nets'} left out: their pins differ between the estimate and "
+              f"the extraction, so the name no longer stands for the same wire (repairs after global routing "
+              f"split or rebuilt them)")
     common.table([[name, counts[1], f"{100 * counts[0] / counts[1]:.1f}"] for name, counts in bands.items()],
                  ["length", "nets", "within 15 %"])
     for _, error, name in worst[:5]:
@@ -87,7 +98,8 @@ def compare(inputs, level, stage):
 
     failures = []
     if found < MATCHED_SHARE:
-        failures.append(f"{level}: only {100 * found:.1f}% of the long nets are in both the estimate and the extraction")
+        failures.append(f"{level}: only {100 * found:.1f}% of the long nets are in both the estimate and the "
+                        f"extraction with the same pins")
     if share < SHARE:
         failures.append(f"{level}: {100 * share:.1f}% of nets over {LENGTH_UM:.0f} um are within "
                         f"{100 * TOLERANCE:.0f}% of extraction, below {100 * SHARE:.0f}%")

@@ -20,7 +20,7 @@ LEVELS  := l15_bank l15
 # --record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-.PHONY: help test function early signoff signoff-l15_bank signoff-l15 pictures
+.PHONY: help test function early signoff signoff-l15_bank signoff-l15 pictures hold-census
 
 help:
 	@echo "make test        checks of every landing (about 20 minutes)"
@@ -30,6 +30,7 @@ help:
 	@echo "make top-placed  both levels through placement"
 	@echo "make signoff     both levels to GDS, then the sign-off and own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make hold-census hold buffers of both routed levels by class and stage"
 
 # ----------------------------------------------------------------------------
 # Checks of every landing
@@ -82,3 +83,22 @@ signoff: signoff-l15 own-checks
 pictures:
 	LEVEL=l15 STAGE=6_final RESOLUTION=0.4 IMAGE=doc/images/l15_routed.png $(VIEWER) flow/scripts/image.tcl
 	LEVEL=l15_bank STAGE=6_final RESOLUTION=0.2 IMAGE=doc/images/l15_bank_routed.png $(VIEWER) flow/scripts/image.tcl
+
+# ----------------------------------------------------------------------------
+# Hold buffers of the routed levels
+# ----------------------------------------------------------------------------
+
+# By class, by the stage that inserted them and with their slack before
+# repair, into build/checks/hold_census.
+HOLD_CENSUS := build/checks/hold_census
+
+hold-census: l15_bank-final l15-final
+	@mkdir -p $(HOLD_CENSUS)
+	@for level in l15_bank l15; do \
+	    echo "[$$level] hold census"; \
+	    LEVEL=$$level THREADS=$(THREADS) CENSUS_BUILD=build CENSUS_OUTPUT=$(HOLD_CENSUS)/$$level.records \
+	        $(PLACE_ROUTE) checks/hold_census.tcl > $(HOLD_CENSUS)/$$level.log 2>&1 || \
+	        { tail -5 $(HOLD_CENSUS)/$$level.log; exit 1; }; \
+	done
+	python3 -B checks/hold_census.py $(HOLD_CENSUS)/l15.records $(HOLD_CENSUS)/l15_bank.records \
+	    --json $(HOLD_CENSUS)/hold_census.json --table $(HOLD_CENSUS)/hold_census.txt

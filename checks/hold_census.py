@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+# ============================================================================
+# hold_census.py
+# Table and JSON of the hold buffer census
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+
+CLASSES = ("scan", "inputs", "outputs", "reg_to_reg", "partition", "sram")
+
+NEAR_MISS = 50.0
+
+STAGES = ("4_1_clock_tree", "5_1_global_route", "5_2_route", "5_3_eco")
+
+DEFINITIONS = {
+    "trace": "From each buffer named hold*, back through non-inverting buffers (BUF*, HB*, the repair's or "
+             "others such as port buffers) to the first other driver, the start, and forward through them to "
+             "every other load, the ends. Inverters are netlist logic and end the trace.",
+    "scan": "Every end is the SI pin of a scan flop (the start is a flop Q or QN, an inverter or a scan_in port).",
+    "partition": "Not scan, and the start is a pin of a u_bank instance (master l15_bank) or every end is.",
+    "sram": "Not the above, and the start is a pin of an SRAM macro (master fakeram*) or every end is.",
+    "inputs": "Not the above, and the start is an input port.",
+    "outputs": "Not the above, and every end is an output port.",
+    "reg_to_reg": "Every other buffer: a register or logic start, and register, logic or mixed ends.",
+    "stage": "The first of 4_1_clock_tree, 5_1_global_route, 5_2_route and 5_3_eco whose database holds the name.",
+    "slvt": "Master name ends in _SL.",
+    "padded pins": "The distinct ends of a class's buffers. The slack at a pin is its worst hold path at the fast "
+                   "corner, to the pin where it is checked, or through it where it is logic.",
+    "before": "Every hold buffer taken out in the session by remove_buffers (input net joined to the loads), "
+              "parasitics from estimate_parasitics -placement with the extraction rules set, as in the routed "
+              "stages.",
+    "slow": "The same state as before, timed at the slow corner, since the repair pads hold at both corners.",
+    "after": "The routed level as it stands, with the same estimate.",
+    "routed": "The routed level as it stands, with the flow's extraction (extract_for_timing).",
+    "capture minus launch": "Late clock arrival at the capture pin minus early arrival at the launch pin, at the "
+                            "fast corner, on the worst hold path before repair. A port counts from the reference "
+                            "pin of its delay; a partition or SRAM from its own clock pin. Pessimism removal is "
+                            "not included.",
+    "inputs by start": "The pins of the inputs class split by the start of their worst path before repair: the "
+                       "port that starts the most of them, and the rest.",
+    "percentile": "p90 is the value at or below which 90 % of the pins lie, interpolated.",
+}
+
+
+class CensusError(Exception):
+    pass
+
+
+def number(text, where):
+    if text == "-":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise CensusError(f"{where}: '{text}' is not a number") from None
+
+
+def read_records(path):
+    level = {"path": path, "stages": {}, "buffers": [], "ends": [], "hops": [], "worst": {}, "parasitics": {}}
+    with open(path) as channel:
+        for count, line in enumerate(channel, 1):
+            fields = line.rstrip("\n").split("\t")
+            where = f"{path}:{count}"
+            kind = fields[0]
+            if kind == "level" and len(fields) == 2:
+                level["level"] = fields[1]
+            elif kind == "build" and len(fields) == 2:
+                level["build"] = fields[1]
+            elif kind == "stage_total" and len(fields) == 3:
+                level["stages"][fields[1]] = int(fields[2])
+            elif kind == "reused_names" and len(fields) == 2:
+                level["reused"] = int(fields[1])
+            elif kind == "worst" and len(fields) == 3:
+                level["worst"][fields[1]] = number(fields[2], where)
+            elif kind == "parasitics" and len(fields) == 3:
+                level["parasitics"][fields[1]] = fields[2]
+            elif kind == "buffer" and len(fields) == 10:
+                name, master, klass, stage, start_kind, start, end_kinds, ends, group = fields[1:]
+                if klass not in CLASSES:
+                    raise CensusError(f"{where}: no class {klass}")
+                level["buffers"].append({
+                    "name": name, "master": master, "class": klass, "stage": stage,
+                    "start_kind": start_kind, "start": start, "end_kinds": end_kinds,
+                    "ends": int(ends), "group": group})
+            elif kind == "end" and len(fields) == 12:
+                pin, pin_kind, classes = fields[1:4]
+                level["ends"].append({
+                    "pin": pin, "kind": pin_kind, "classes": classes.split(","),
+                    "routed": number(fields[4], where), "routed_skew": number(fields[5], where),
+                    "after": number(fields[6], where), "before": number(fields[7], where),
+                    "skew": number(fields[8], where), "before_slow": number(fields[9], where),
+                    "start": fields[10], "end": fields[11]})
+            elif kind == "hop" and len(fields) == 4:
+                level["hops"].append(fields[3] == "1")
+            else:
+                raise CensusError(f"{where}: unparsed line '{line.rstrip()}'")
+    for key, record in (("level", "level"), ("build", "build"), ("reused", "reused_names")):
+        if key not in level:
+            raise CensusError(f"{path}: no {record} line, the session did not finish")
+    for state in ("routed", "after", "before", "before_slow"):
+        if state not in level["worst"]:
+            raise CensusError(f"{path}: no worst {state} line, the session did not finish")
+    return level
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    position = share * (len(ordered) - 1)
+    low = int(position)
+    high = min(low + 1, len(ordered) - 1)
+    return ordered[low] + (ordered[high] - ordered[low]) * (position - low)
+
+
+def spread(values):
+    values = [value for value in values if value is not None]
+    if not values:
+        return {"count": 0}
+    return {
+        "count": len(values),
+        "worst": round(min(values), 2),
+        "median": round(percentile(values, 0.5), 2),
+        "p90": round(percentile(values, 0.9), 2),
+        "best": round(max(values), 2),
+        "under_zero": sum(1 for value in values if value < 0),
+    }
+
+
+def port_group(name):
+    return re.sub(r"[0-9]+", "N", re.sub(r"\[[0-9]+\]$", "", name))
+
+
+def summarize(level):
+    buffers = level["buffers"]
+    summary = {
+        "level": level["level"],
+        "build": level["build"],
+        "records": level["path"],
+        "parasitics": level["parasitics"],
+        "worst_hold_fast": level["worst"],
+        "buffers": len(buffers),
+        "names_per_stage_database": level["stages"],
+        "names_reused": level["reused"],
+        "scan_hops": {"count": len(level["hops"]), "different_clock_nets": sum(level["hops"])},
+        "classes": {},
+    }
+
+    # Name ranges of each inserting stage, where an overlap would point to
+    # names that a later repair took again
+    ranges = {}
+    for buffer in buffers:
+        index = int(re.sub(r"\D", "", buffer["name"]) or 0)
+        low, high = ranges.get(buffer["stage"], (index, index))
+        ranges[buffer["stage"]] = (min(low, index), max(high, index))
+    summary["name_ranges"] = {stage: list(bounds) for stage, bounds in ranges.items()}
+
+    masters = {}
+    for buffer in buffers:
+        masters[buffer["master"]] = masters.get(buffer["master"], 0) + 1
+    summary["masters"] = dict(sorted(masters.items(), key=lambda item: -item[1]))
+    summary["slvt"] = sum(count for master, count in masters.items() if master.endswith("_SL"))
+
+    for klass in CLASSES:
+        members = [buffer for buffer in buffers if buffer["class"] == klass]
+        stages = {stage: 0 for stage in STAGES}
+        class_masters = {}
+        groups = {}
+        for buffer in members:
+            stages[buffer["stage"]] = stages.get(buffer["stage"], 0) + 1
+            class_masters[buffer["master"]] = class_masters.get(buffer["master"], 0) + 1
+            if klass == "inputs":
+                groups[port_group(buffer["start"])] = groups.get(port_group(buffer["start"]), 0) + 1
+            elif klass == "outputs" and buffer["group"] != "-":
+                groups[buffer["group"]] = groups.get(buffer["group"], 0) + 1
+        pins = [end for end in level["ends"] if klass in end["classes"]]
+        entry = {
+            "buffers": len(members),
+            "stages": stages,
+            "masters": dict(sorted(class_masters.items(), key=lambda item: -item[1])),
+            "slvt": sum(count for master, count in class_masters.items() if master.endswith("_SL")),
+            "padded_pins": len(pins),
+            "pins_without_hold_check": sum(1 for end in pins if end["before"] is None),
+            "slack_before": spread([end["before"] for end in pins]),
+            "slack_before_slow": spread([end["before_slow"] for end in pins]),
+            "slack_after": spread([end["after"] for end in pins]),
+            "slack_routed": spread([end["routed"] for end in pins]),
+            "capture_minus_launch": spread([end["skew"] for end in pins]),
+            "capture_minus_launch_routed": spread([end["routed_skew"] for end in pins]),
+        }
+        if groups:
+            busiest = max(groups, key=groups.get)
+            entry["busiest_port_group"] = {"name": busiest, "buffers": groups[busiest]}
+        summary["classes"][klass] = entry
+
+    # Input pins by the start of their worst path before repair
+    inputs = [end for end in level["ends"] if "inputs" in end["classes"]]
+    starts = {}
+    for end in inputs:
+        if end["start"] != "-":
+            group = port_group(end["start"])
+            starts[group] = starts.get(group, 0) + 1
+    if starts:
+        crowded = max(starts, key=starts.get)
+        split = {
+            crowded: [end for end in inputs if end["start"] != "-" and port_group(end["start"]) == crowded],
+            "other": [end for end in inputs if end["start"] == "-" or port_group(end["start"]) != crowded],
+        }
+        summary["inputs_by_start"] = {
+            name: {"padded_pins": len(pins), "slack_before": spread([end["before"] for end in pins]),
+                   "capture_minus_launch": spread([end["skew"] for end in pins])}
+            for name, pins in split.items()}
+
+    # The estimate is judged where it matters, at pins near a miss as routed.
+    gaps = [end["after"] - end["routed"] for end in level["ends"]
+            if end["after"] is not None and end["routed"] is not None and end["routed"] < NEAR_MISS]
+    summary["estimate_minus_routed_near_miss"] = spread(gaps)
+    return summary
+
+
+def figure(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+def grouped(value):
+    return f"{value:,}"
+
+
+def lay_out(rows, header):
+    rows = [header] + [[str(cell) for cell in row] for row in rows]
+    widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
+    lines = []
+    for row in rows:
+        cells = [row[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])]
+        lines.append("  " + "  ".join(cells).rstrip())
+    return lines
+
+
+def spread_cells(entry):
+    if not entry["count"]:
+        return ["0", "-", "-", "-", "-"]
+    return [grouped(entry["count"]), grouped(entry["under_zero"]), figure(entry["worst"]),
+            figure(entry["median"]), figure(entry["p90"])]
+
+
+def skew_cells(entry):
+    if not entry["count"]:
+        return ["0", "-", "-", "-", "-"]
+    return [grouped(entry["count"]), figure(entry["worst"]), figure(entry["median"]),
+            figure(entry["p90"]), figure(entry["best"])]
+
+
+def render(summaries):
+    lines = ["Hold buffer census", ""]
+    for summary in summaries:
+        classes = summary["classes"]
+        lines.append(f"{summary['level']}: {grouped(summary['buffers'])} hold buffers, {summary['build']}")
+        lines.append("")
+
+        rows = []
+        for klass in CLASSES:
+            entry = classes[klass]
+            rows.append([klass, grouped(entry["buffers"])] + [grouped(entry["stages"].get(stage, 0)) for stage in STAGES]
+                        + [grouped(entry["slvt"])])
+            if klass == "outputs" and "busiest_port_group" in entry:
+                busiest = entry["busiest_port_group"]
+                rows.append([f"  on {busiest['name']}", grouped(busiest["buffers"])] + [""] * (len(STAGES) + 1))
+        none = sum(count for entry in classes.values() for stage, count in entry["stages"].items() if stage not in STAGES)
+        rows.append(["total", grouped(summary["buffers"])]
+                    + [grouped(sum(entry["stages"].get(stage, 0) for entry in classes.values())) for stage in STAGES]
+                    + [grouped(summary["slvt"])])
+        lines.append("Buffers by class and by the stage that inserted them:")
+        lines.extend(lay_out(rows, ["class", "buffers", *STAGES, "SLVT"]))
+        if none:
+            lines.append(f"  {grouped(none)} buffers are named in no stage database")
+        lines.append("")
+
+        lines.append("Cells of the buffers:")
+        for klass in CLASSES:
+            masters = classes[klass]["masters"]
+            if masters:
+                text = ", ".join(f"{master} {grouped(count)}" for master, count in masters.items())
+                lines.append(f"  {klass:<11} {text}")
+        lines.append("")
+
+        rows = []
+        for klass in CLASSES:
+            entry = classes[klass]
+            rows.append([klass, grouped(entry["padded_pins"]), grouped(entry["pins_without_hold_check"])]
+                        + spread_cells(entry["slack_before"])
+                        + [figure(entry["slack_before_slow"].get("worst")), grouped(entry["slack_before_slow"].get("under_zero", 0))]
+                        + [figure(entry["slack_routed"].get("worst")), figure(entry["slack_routed"].get("median"))])
+            if klass == "inputs" and "inputs_by_start" in summary:
+                for name, part in summary["inputs_by_start"].items():
+                    label = f"  from {name}" if name != "other" else "  from the other ports"
+                    rows.append([label, grouped(part["padded_pins"]), ""] + spread_cells(part["slack_before"]) + ["", "", "", ""])
+        lines.append("Hold slack in ps of the padded pins: at the fast corner before repair (timed, under 0, worst,")
+        lines.append("median, p90), at the slow corner before repair (worst, under 0), and at fast as routed (worst, median):")
+        lines.extend(lay_out(rows, ["class", "pins", "no check", "timed", "under 0", "worst", "median", "p90",
+                                    "slow worst", "slow under 0", "routed worst", "routed median"]))
+        lines.append("")
+
+        rows = []
+        for klass in CLASSES:
+            entry = classes[klass]
+            rows.append([klass] + skew_cells(entry["capture_minus_launch"]))
+            if klass == "inputs" and "inputs_by_start" in summary:
+                for name, part in summary["inputs_by_start"].items():
+                    label = f"  from {name}" if name != "other" else "  from the other ports"
+                    rows.append([label] + skew_cells(part["capture_minus_launch"]))
+        lines.append("Capture minus launch clock arrival in ps at the fast corner, on each pin's worst path before repair:")
+        lines.extend(lay_out(rows, ["class", "pins", "least", "median", "p90", "most"]))
+        lines.append("")
+
+        hops = summary["scan_hops"]
+        gap = summary["estimate_minus_routed_near_miss"]
+        lines.append(f"Scan hops with a hold buffer: {grouped(hops['count'])}, of which "
+                     f"{grouped(hops['different_clock_nets'])} join flops on different clock nets.")
+        lines.append(f"Worst hold at fast: routed {figure(summary['worst_hold_fast'].get('routed'))} ps, "
+                     f"estimated with the buffers {figure(summary['worst_hold_fast']['after'])} ps, "
+                     f"estimated without them {figure(summary['worst_hold_fast']['before'])} ps.")
+        if gap["count"]:
+            lines.append(f"Estimated minus routed slack with the buffers, at the {grouped(gap['count'])} padded pins "
+                         f"under {NEAR_MISS:.0f} ps as routed: median {figure(gap['median'])} ps, p90 {figure(gap['p90'])} ps, "
+                         f"from {figure(gap['worst'])} to {figure(gap['best'])} ps.")
+        names = ", ".join(f"{stage} {grouped(count)}" for stage, count in summary["names_per_stage_database"].items())
+        lines.append(f"hold* names in each stage database: {names}; names that left and came back: {summary['names_reused']}.")
+        ranges = ", ".join(f"{stage} hold{low} to hold{high}" for stage, (low, high) in summary["name_ranges"].items())
+        lines.append(f"Name ranges by inserting stage: {ranges}.")
+        lines.append("")
+
+    lines.append("Definitions")
+    for key, text in DEFINITIONS.items():
+        lines.append(f"  {key}: {text}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Tables of the hold buffer census from the session's records.")
+    parser.add_argument("records", nargs="+", help="record file of hold_census.tcl, one per level")
+    parser.add_argument("--json", required=True, help="machine-readable summary")
+    parser.add_argument("--table", required=True, help="text table")
+    arguments = parser.parse_args()
+    try:
+        summaries = [summarize(read_records(path)) for path in arguments.records]
+        with open(arguments.json, "w") as channel:
+            json.dump({"definitions": DEFINITIONS, "levels": summaries}, channel, indent=2)
+            channel.write("\n")
+        text = render(summaries)
+        with open(arguments.table, "w") as channel:
+            channel.write(text)
+    except (CensusError, OSError) as error:
+        print(f"hold_census: {error}", file=sys.stderr)
+        return 1
+    sys.stdout.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -15,6 +15,15 @@ NEAR_MISS = 50.0
 
 STAGES = ("4_1_clock_tree", "5_1_global_route", "5_2_route", "5_3_eco")
 
+CORES = [f"core{number}" for number in range(8)]
+CORE_GROUP = "core0-7"
+GROUPS = ("axi_r*", "axi_ar*", "other axi", "fill")
+
+# Rows of records without port buses
+FOLDED_CORE = "coreN, core not recorded"
+NO_PORT = "no port start"
+SEVERAL = "several port groups"
+
 DEFINITIONS = {
     "trace": "From each buffer named hold*, back through non-inverting buffers (BUF*, HB*, the repair's or "
              "others such as port buffers) to the first other driver, the start, and forward through them to "
@@ -42,6 +51,12 @@ DEFINITIONS = {
     "inputs by start": "The pins of the inputs class split by the start of their worst path before repair: the "
                        "port that starts the most of them, and the rest.",
     "percentile": "p90 is the value at or below which 90 % of the pins lie, interpolated.",
+    "bus": "A port name without its bit index. Inputs take the bus of the start, outputs the buses of the ends.",
+    "interface": "Buses grouped by the name's prefix before the first underscore: each coreN on its own row and "
+                 "summed in core0-7, axi_r* (R channel), axi_ar* and the other axi buses, fill, and every other "
+                 "bus alone. A pin of the inputs class belongs to the buses that start the inputs buffers which "
+                 "pad it. Records without port buses place an input pin by the start of its worst path before "
+                 "repair, and an output buffer by its port group, in which core numbers are folded.",
 }
 
 
@@ -58,8 +73,15 @@ def number(text, where):
         raise CensusError(f"{where}: '{text}' is not a number") from None
 
 
+def bus_list(fields, index):
+    if len(fields) <= index or fields[index] == "-":
+        return []
+    return fields[index].split(",")
+
+
 def read_records(path):
     level = {"path": path, "stages": {}, "buffers": [], "ends": [], "hops": [], "worst": {}, "parasitics": {}}
+    formats = set()
     with open(path) as channel:
         for count, line in enumerate(channel, 1):
             fields = line.rstrip("\n").split("\t")
@@ -77,22 +99,24 @@ def read_records(path):
                 level["worst"][fields[1]] = number(fields[2], where)
             elif kind == "parasitics" and len(fields) == 3:
                 level["parasitics"][fields[1]] = fields[2]
-            elif kind == "buffer" and len(fields) == 10:
-                name, master, klass, stage, start_kind, start, end_kinds, ends, group = fields[1:]
+            elif kind == "buffer" and len(fields) in (10, 11):
+                name, master, klass, stage, start_kind, start, end_kinds, ends, group = fields[1:10]
                 if klass not in CLASSES:
                     raise CensusError(f"{where}: no class {klass}")
                 level["buffers"].append({
                     "name": name, "master": master, "class": klass, "stage": stage,
                     "start_kind": start_kind, "start": start, "end_kinds": end_kinds,
-                    "ends": int(ends), "group": group})
-            elif kind == "end" and len(fields) == 12:
+                    "ends": int(ends), "group": group, "end_buses": bus_list(fields, 10)})
+                formats.add(("buffer", len(fields)))
+            elif kind == "end" and len(fields) in (12, 13):
                 pin, pin_kind, classes = fields[1:4]
                 level["ends"].append({
                     "pin": pin, "kind": pin_kind, "classes": classes.split(","),
                     "routed": number(fields[4], where), "routed_skew": number(fields[5], where),
                     "after": number(fields[6], where), "before": number(fields[7], where),
                     "skew": number(fields[8], where), "before_slow": number(fields[9], where),
-                    "start": fields[10], "end": fields[11]})
+                    "start": fields[10], "end": fields[11], "input_buses": bus_list(fields, 12)})
+                formats.add(("end", len(fields)))
             elif kind == "hop" and len(fields) == 4:
                 level["hops"].append(fields[3] == "1")
             else:
@@ -103,6 +127,12 @@ def read_records(path):
     for state in ("routed", "after", "before", "before_slow"):
         if state not in level["worst"]:
             raise CensusError(f"{path}: no worst {state} line, the session did not finish")
+
+    # Records of older sessions carry no port buses, which every line must
+    # then lack alike.
+    level["buses_recorded"] = formats <= {("buffer", 11), ("end", 13)}
+    if not level["buses_recorded"] and not formats <= {("buffer", 10), ("end", 12)}:
+        raise CensusError(f"{path}: some buffer or end lines have port buses and some have not")
     return level
 
 
@@ -130,6 +160,116 @@ def spread(values):
 
 def port_group(name):
     return re.sub(r"[0-9]+", "N", re.sub(r"\[[0-9]+\]$", "", name))
+
+
+def port_bus(name):
+    return re.sub(r"\[[0-9]+\]$", "", name)
+
+
+def interface(bus):
+    prefix = bus.split("_")[0]
+    if bus in (FOLDED_CORE, NO_PORT, SEVERAL):
+        return bus
+    if re.fullmatch(r"core[0-9]+", prefix):
+        return prefix
+    if prefix == "axi":
+        if bus.startswith("axi_ar"):
+            return "axi_ar*"
+        return "axi_r*" if bus.startswith("axi_r") else "other axi"
+    return "fill" if prefix == "fill" else bus
+
+
+# Indices of the buffers and padded pins on each bus
+def interface_members(level):
+    buffers, ends = level["buffers"], level["ends"]
+    recorded = level["buses_recorded"]
+    members = {"inputs": {}, "outputs": {}}
+
+    def add(klass, bus, side, index):
+        entry = members[klass].setdefault(bus, {"buffers": set(), "pins": set()})
+        entry[side].add(index)
+
+    # Older records fold the core number of an output group, so a group
+    # names its bus only where one output port bus folds to it.
+    output_buses = {port_bus(end["pin"]) for end in ends if end["kind"] == "port"}
+    for index, buffer in enumerate(buffers):
+        if buffer["class"] == "inputs":
+            add("inputs", port_bus(buffer["start"]), "buffers", index)
+        elif buffer["class"] == "outputs":
+            if recorded:
+                buses = buffer["end_buses"]
+                if not buses:
+                    raise CensusError(f"{level['path']}: output buffer {buffer['name']} has no port bus")
+            elif buffer["group"] == "-":
+                buses = [SEVERAL]
+            else:
+                buses = [bus for bus in output_buses if port_group(bus) == buffer["group"]]
+                if len(buses) != 1:
+                    buses = [FOLDED_CORE] if buffer["group"].startswith("coreN_") else [buffer["group"]]
+            for bus in buses:
+                add("outputs", bus, "buffers", index)
+
+    for index, end in enumerate(ends):
+        if "inputs" in end["classes"]:
+            if recorded:
+                buses = end["input_buses"]
+                if not buses:
+                    raise CensusError(f"{level['path']}: input pin {end['pin']} has no port bus")
+            else:
+                start = end["start"]
+                buses = [port_bus(start)] if start != "-" and "/" not in start else [NO_PORT]
+            for bus in buses:
+                add("inputs", bus, "pins", index)
+        if "outputs" in end["classes"]:
+            add("outputs", port_bus(end["pin"]), "pins", index)
+    return members
+
+
+# Rows in table order, each with the buses that it sums
+def interface_rows(buses):
+    rows = {}
+    for bus in buses:
+        rows.setdefault(interface(bus), []).append(bus)
+    ordered = {}
+    cores = [name for name in rows if re.fullmatch(r"core[0-9]+", name)]
+    if cores or FOLDED_CORE in rows:
+        for name in sorted(set(CORES) | set(cores), key=lambda name: int(name[4:])):
+            ordered[name] = sorted(rows.get(name, []))
+        if FOLDED_CORE in rows:
+            ordered[FOLDED_CORE] = rows[FOLDED_CORE]
+        ordered[CORE_GROUP] = sorted(bus for name in cores + [FOLDED_CORE] for bus in rows.get(name, []))
+    for name in GROUPS:
+        if name in rows:
+            ordered[name] = sorted(rows[name])
+    for name in sorted(rows):
+        if name not in ordered and name not in (NO_PORT, SEVERAL):
+            ordered[name] = sorted(rows[name])
+    for name in (SEVERAL, NO_PORT):
+        if name in rows:
+            ordered[name] = rows[name]
+    return ordered
+
+
+def summarize_interfaces(level):
+    members = interface_members(level)
+    result = {}
+    for klass, buses in members.items():
+        table = {}
+        for row, names in interface_rows(buses).items():
+            chosen = {"buffers": set(), "pins": set()}
+            for bus in names:
+                for side in chosen:
+                    chosen[side] |= buses[bus][side]
+            pins = [level["ends"][index] for index in chosen["pins"]]
+            table[row] = {
+                "buses": {bus: len(buses[bus]["buffers"]) for bus in names},
+                "buffers": len(chosen["buffers"]),
+                "padded_pins": len(pins),
+                "slack_before": spread([end["before"] for end in pins]),
+                "capture_minus_launch": spread([end["skew"] for end in pins]),
+            }
+        result[klass] = table
+    return result
 
 
 def summarize(level):
@@ -216,6 +356,9 @@ def summarize(level):
     gaps = [end["after"] - end["routed"] for end in level["ends"]
             if end["after"] is not None and end["routed"] is not None and end["routed"] < NEAR_MISS]
     summary["estimate_minus_routed_near_miss"] = spread(gaps)
+
+    summary["interface_buses_recorded"] = level["buses_recorded"]
+    summary["interfaces"] = summarize_interfaces(level)
     return summary
 
 
@@ -249,6 +392,57 @@ def skew_cells(entry):
         return ["0", "-", "-", "-", "-"]
     return [grouped(entry["count"]), figure(entry["worst"]), figure(entry["median"]),
             figure(entry["p90"]), figure(entry["best"])]
+
+
+def change(value):
+    return f"{value:+,}" if value else "0"
+
+
+def interface_lines(summary):
+    before = summary.get("interfaces_before")
+    rows = []
+    for klass in ("inputs", "outputs"):
+        now = summary["interfaces"][klass]
+        then = before[klass] if before else {}
+        buses = {bus for table in (now, then) for entry in table.values() for bus in entry["buses"]}
+        entry = summary["classes"][klass]
+        total = {"buffers": entry["buffers"], "padded_pins": entry["padded_pins"],
+                 "slack_before": entry["slack_before"], "capture_minus_launch": entry["capture_minus_launch"]}
+        lines = [(klass, total, before["classes"][klass] if before else 0)]
+        empty = {"buffers": 0, "padded_pins": 0, "slack_before": {"count": 0}, "capture_minus_launch": {"count": 0}}
+        for name in interface_rows(buses):
+            part, earlier = now.get(name, empty), then.get(name, empty)["buffers"]
+            if part["buffers"] or part["padded_pins"] or earlier or name in CORES + [CORE_GROUP]:
+                lines.append((f"  {name}", part, earlier))
+        for label, part, earlier in lines:
+            slack, skew = part["slack_before"], part["capture_minus_launch"]
+            counts = [grouped(part["buffers"])]
+            if before:
+                counts = [grouped(earlier), grouped(part["buffers"]), change(part["buffers"] - earlier)]
+            rows.append([label] + counts + [
+                grouped(part["padded_pins"]),
+                grouped(slack["under_zero"]) if slack["count"] else "-",
+                figure(slack.get("median")), figure(skew.get("median"))])
+
+    text = ["Inputs and outputs by interface: buffers, padded pins, and at those pins before repair the pins",
+            "under 0, the median slack and the median capture minus launch in ps:"]
+    header = ["interface", "buffers", "pins", "under 0", "median", "capture-launch"]
+    if before:
+        text = [f"Inputs and outputs by interface: buffers of {before['build']} (before) and of this",
+                "build (after), padded pins, and at those pins before repair the pins under 0, the median slack",
+                "and the median capture minus launch in ps:"]
+        header = ["interface", "before", "after", "change"] + header[2:]
+    text.extend(lay_out(rows, header))
+
+    for records, table in (("these records", summary["interfaces"]), ("the before records", before)):
+        folded = table["outputs"].get(FOLDED_CORE, {"buffers": 0})["buffers"] if table else 0
+        if folded:
+            text.append(f"  The {grouped(folded)} output buffers on coreN groups in {records} name no core, since")
+            text.append("  the records carry no port buses and fold the core number. They count in core0-7 alone.")
+    if not summary["interface_buses_recorded"]:
+        text.append("  These records carry no port buses, so input pins are placed by the start of their worst path")
+        text.append("  before repair.")
+    return text
 
 
 def render(summaries):
@@ -313,6 +507,9 @@ def render(summaries):
         lines.extend(lay_out(rows, ["class", "pins", "least", "median", "p90", "most"]))
         lines.append("")
 
+        lines.extend(interface_lines(summary))
+        lines.append("")
+
         hops = summary["scan_hops"]
         gap = summary["estimate_minus_routed_near_miss"]
         lines.append(f"Scan hops with a hold buffer: {grouped(hops['count'])}, of which "
@@ -336,14 +533,41 @@ def render(summaries):
     return "\n".join(lines) + "\n"
 
 
+def compare(summaries, earlier):
+    levels = {}
+    for level in earlier:
+        if level["level"] in levels:
+            raise CensusError(f"{level['path']}: a second set of before records of {level['level']}")
+        levels[level["level"]] = level
+    names = [summary["level"] for summary in summaries]
+    if sorted(names) != sorted(levels):
+        raise CensusError(f"the before records hold {', '.join(sorted(levels))}, not {', '.join(sorted(names))}")
+    for summary in summaries:
+        level = levels[summary["level"]]
+        interfaces = summarize_interfaces(level)
+        summary["interfaces_before"] = {
+            "records": level["path"],
+            "build": level["build"],
+            "buses_recorded": level["buses_recorded"],
+            "classes": {klass: sum(1 for buffer in level["buffers"] if buffer["class"] == klass)
+                        for klass in interfaces},
+            **{klass: {name: {"buses": entry["buses"], "buffers": entry["buffers"]} for name, entry in table.items()}
+               for klass, table in interfaces.items()},
+        }
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tables of the hold buffer census from the session's records.")
     parser.add_argument("records", nargs="+", help="record file of hold_census.tcl, one per level")
     parser.add_argument("--json", required=True, help="machine-readable summary")
     parser.add_argument("--table", required=True, help="text table")
+    parser.add_argument("--before", nargs=2, metavar=("TOP_RECORDS", "BANK_RECORDS"),
+                        help="records of an earlier build, whose buffers by interface are set beside these")
     arguments = parser.parse_args()
     try:
         summaries = [summarize(read_records(path)) for path in arguments.records]
+        if arguments.before:
+            compare(summaries, [read_records(path) for path in arguments.before])
         with open(arguments.json, "w") as channel:
             json.dump({"definitions": DEFINITIONS, "levels": summaries}, channel, indent=2)
             channel.write("\n")

@@ -270,11 +270,19 @@ proc classify {start_kind ends} {
     return reg_to_reg
 }
 
-# Port groups, with bus indices and core numbers folded
-proc port_group {name} {
+# Port buses, and groups with the core numbers folded too
+proc port_bus {name} {
     regsub {\[[0-9]+\]$} $name {} name
-    regsub -all {[0-9]+} $name N name
     return $name
+}
+
+proc port_group {name} {
+    regsub -all {[0-9]+} [port_bus $name] N name
+    return $name
+}
+
+proc listed {items} {
+    return [expr {[llength $items] ? [join $items ,] : "-"}]
 }
 
 # ----------------------------------------------------------------------------
@@ -284,6 +292,7 @@ proc port_group {name} {
 set buffers {}
 set end_kind [dict create]
 set end_classes [dict create]
+set end_inputs [dict create]
 set reused 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -307,12 +316,21 @@ foreach inst [$block getInsts] {
     set groups [lsort -unique [lmap end $ends { port_group [lindex $end 1] }]]
     set group [expr {$class eq "outputs" && [llength $groups] == 1 ? [lindex $groups 0] : "-"}]
     set kinds [join [lsort -unique [lmap end $ends { lindex $end 0 }]] ,]
+    set buses {}
+    foreach end $ends {
+        if {[lindex $end 0] eq "port"} {
+            lappend buses [port_bus [lindex $end 1]]
+        }
+    }
     puts $records [join [list buffer $name [[$inst getMaster] getName] $class $stage $start_kind $start_pin \
-        [expr {$kinds eq "" ? "-" : $kinds}] [llength $ends] $group] \t]
+        [expr {$kinds eq "" ? "-" : $kinds}] [llength $ends] $group [listed [lsort -unique $buses]]] \t]
     foreach end $ends {
         lassign $end kind pin
         dict set end_kind $pin $kind
         dict set end_classes $pin $class 1
+        if {$class eq "inputs"} {
+            dict set end_inputs $pin [port_bus $start_pin] 1
+        }
     }
 }
 puts $records "reused_names\t$reused"
@@ -518,8 +536,10 @@ dict for {pin kind} $end_kind {
     lassign [dict get $timing_after $pin] after_slack
     lassign [dict get $timing_before $pin] before_slack before_start before_end before_skew
     lassign [dict get $timing_before_slow $pin] slow_slack
+    set inputs [expr {[dict exists $end_inputs $pin] ? [lsort [dict keys [dict get $end_inputs $pin]]] : {}}]
     puts $records [join [list end $pin $kind [join [dict keys [dict get $end_classes $pin]] ,] \
-        $routed_slack $routed_skew $after_slack $before_slack $before_skew $slow_slack $before_start $before_end] \t]
+        $routed_slack $routed_skew $after_slack $before_slack $before_skew $slow_slack $before_start $before_end \
+        [listed $inputs]] \t]
 }
 close $records
 file rename -force $output.partial $output

@@ -29,6 +29,11 @@ proc build_clock_tree {} {
         -max_slew  $tree(max_slew)
 }
 
+# A built tree evened out against a skew bound, judged by skew alone
+proc even_clock_tree {max_skew} {
+    repair_clock_tree -max_skew $max_skew -judge_by skew
+}
+
 # Nets that the routers and repairs keep to a range of layers
 proc keep_nets_on_layers {nets layers} {
     set_net_routing -layers $layers $nets

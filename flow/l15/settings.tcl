@@ -78,6 +78,12 @@ set tree(max_slew)           45
 # the 100 ps limit with the tree's own 43 ps.
 set tree(sram_lead)          50
 
+# The built tree is evened out against this bound. In run 022 the builder
+# left the fill region's registers, port registers of the R channel among
+# them, 53 ps after the port registers' mean at SS, behind two BUFx4 stages,
+# against the sign-off's 45.45 ps.
+set tree(even_skew)          40
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -19,6 +19,12 @@ set ::clock_tree_built 1
 set stage_key clock_tree
 read_constraints
 estimate_parasitics -placement
+if {[info exists tree(even_skew)]} {
+    even_clock_tree $tree(even_skew)
+    join_load_groups
+    detailed_placement
+    estimate_parasitics -placement
+}
 source flow/scripts/scan_order.tcl
 
 # ----------------------------------------------------------------------------

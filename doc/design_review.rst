@@ -328,9 +328,9 @@ listed below.
      - The plan said the 10% derate raises the SRAMs' setup and hold checks
        to 55 ps, but the constraints derate only their delays.
      - minor
-     - The plan now says that the checks stay at 50 ps. A derate of the
-       checks was not added.
-     - none; listed as a weakness
+     - The plan said that the checks stay at 50 ps until release 1.1, which
+       derates them (H4 below).
+     - run 021
    * - F6
      - Figures of the 52 um spine stood in the plan: AXI pins over 42.9 of
        52 um, core quarters of 113 um, 484 um of trunk to ``u_bank1``, a
@@ -344,3 +344,75 @@ on about 1,020 free tracks, ``u_fill0`` 301 to 366 nets on 676 free M6
 tracks, the centre cut 3,047 nets on 4,666, the R channel meets its 402 ps
 internal share with 29.8 ps to spare, the taps and keep-outs pass, chain 19
 ends with 299.9 ps of setup slack, and the die is 122,145.4 um2.
+
+Hold buffer review
+==================
+
+Release 1.0 carried 14,651 hold buffers at the top, a quarter of its cells,
+and 3,253 in the bank. A count on its routed layouts (``make hold-census``)
+followed each buffer to the pins that it pads. The faults behind them are
+listed below with their fix and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - H1
+     - The kit set-up writes the hold buffer list (``HB1xp67`` to
+       ``HB4xp67`` and ``BUFx2``, RVT), but no repair used it, and the
+       ``HB`` cells stayed under the fractional-drive bar. Every hold fix was
+       an ordinary buffer, 2,180 of the top's SLVT. The repairs also padded
+       ends that met their margin: 1,099 buffers at the bank's global route
+       stage for 60 ends that missed.
+     - serious
+     - Every hold repair bars all other buffers and frees the ``HB`` cells
+       for its own call, pads only the ends that miss the margin, and marks
+       its buffers dont-touch. Routed hold is repaired after the setup
+       rounds.
+     - run 021; DRC and LVS of the release run
+   * - H2
+     - The chains are stitched after the first placement, before the tree,
+       so consecutive flops sat on different leaves: 6,376 of the top's
+       hold buffers padded scan hops, 5,390 of the 5,397 hops between
+       leaves.
+     - serious
+     - After the tree each clock's flops are ordered along the tree, later
+       branches first, and cut into the chains at their lengths (Layout
+       flow, Scan).
+     - run 021; scan shift check and the sign-off's ``shift`` mode in the
+       release run
+   * - H3
+     - The top's input ports took 2,578 hold buffers and its outputs 2,169,
+       2,078 of them on ``coreN_rsp_data``, two a bit. Reading the
+       constraints again after the tree kept the planned latencies on the
+       clock gates and partition pins, so the tree stage repaired the
+       registers behind them as ideal clocks 395 ps late. The output paths
+       that it padded met hold by 68 ps or more without the buffers.
+     - serious
+     - The planned latencies are removed before the second reading. The
+       outputs need no hold buffer since. The input ports still do: an
+       input's minimum delay counts from the reference register's early
+       clock, the capture from the register's late clock, and no common
+       path is credited, so the 5% derates on both paths take about a tenth
+       of the insertion delay (capture minus launch 36 ps at ``axi_rdata``
+       and 14 ps at the bank's ``fill_data``). Every such register stands
+       behind a clock gate. Clocking them a level up the tree loaded the
+       nets above and slowed their other leaves, and moving their gates up
+       the tree would take the hold margin of the paths that they launch
+       (6.3 ps behind ``u_fill_gate``, 29.3 ps behind ``u_r_skid_gate``
+       against the 51 ps needed). None of the three tries was kept.
+     - run 021; inputs remain listed
+   * - H4
+     - The constraints derated the SRAMs' delays by 10% but not their 50 ps
+       setup and hold checks (F5).
+     - minor
+     - Both checks carry 10% at both levels and in every mode, and in the
+       flat timing check. The timer takes the early factor for a hold check
+       and the late one for a setup check, so both are 1.10.
+     - run 021; hold and setup of the release run
+

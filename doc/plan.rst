@@ -1119,12 +1119,11 @@ Stage budgets
 -------------
 
 The SRAM timing views are typical only, so SRAM arcs carry a 10% derate, which
-makes the 218 ps read 240 ps. The derate covers the SRAMs' delays; their setup
-and hold checks stay at 50 ps, and the hold margin at their inputs is what
-stands against a typical-only check. The figures
-that rest on them are estimates. The tightest stage is the request's B2 work,
-which holds the tag compare, the miss-status match and the outcome after a tag
-SRAM read. It has 909 - 27 - 240 - 50 = 592 ps (estimate) for the compare, the
+makes the 218 ps read 240 ps. The derate also covers the SRAMs' setup and
+hold checks, which become 55 ps. The figures that rest on them are
+estimates. The tightest stage is the request's B2 work, which holds the tag
+compare, the miss-status match and the outcome after a tag SRAM read. It has
+909 - 27 - 240 - 55 = 587 ps (estimate) for the compare, the
 way encoding and the data SRAM address. The miss-status match starts at the
 beginning of the cycle from the B1 flops, in parallel with the SRAM read. The
 data read of B3 has 909 - 27 - 240 = 642 ps (estimate) to reach the bank output

@@ -61,8 +61,9 @@ the order of the table.
        placement
      - ``3_4_place_detail``
    * - ``clock_tree``
-     - clock tree, propagated clocks, repair at the slow and fast corners
-     - ``4_1_clock_tree``
+     - clock tree, propagated clocks, scan chains ordered along the tree,
+       repair at the slow and fast corners
+     - ``4_1_clock_tree``, ``4_1_scan_chains.txt``
    * - ``global_route``
      - global routing and repair on the routes
      - ``5_1_global_route``, ``5_1_global_route.guide``
@@ -252,9 +253,17 @@ kit's slow Liberty and LEF files.
 The platform's own don't-use list also bars the scan flops (``SDF*``) and
 clock gates (``ICG*``). That list is not taken over, because scan and clock
 gating need those cells, and the set-up script fails if a pattern would bar
-one of them. Note that the ``HB`` hold cells fall under the fractional-drive
-bar, and no stage passes the hold buffer list to the repairs. The hold
-repairs therefore choose among the cells that are not barred.
+one of them.
+
+Every hold repair, at the tree, after global routing, after detailed routing
+and in the ECO, draws from the hold buffer list alone. For the length of the
+repair every other buffer is barred and the ``HB`` delay cells, which fall
+under the fractional-drive bar, are freed. The new buffers are then marked
+dont-touch, because a later setup repair would otherwise size them to other
+buffers, SLVT among them. Hold repair pads only the ends that miss the
+stage's hold margin. The pin access of the ``HB`` cells is checked by the
+router and by the sign-off's DRC and LVS, which found no fault on them in the
+release run.
 
 Threshold voltage
 -----------------
@@ -263,8 +272,8 @@ Logic is built from LVT and RVT cells, and SLVT cells may make up at most 25%
 of the cells of each level. Synthesis reads LVT and RVT only. The layout
 stages bar SLVT unless the level's ``place(slvt_repair)`` allows it, which is
 0 for the bank and 1 for the top. Each stage summary stops the stage when the
-share is above the cap. Run 010 ended with 0% SLVT in the bank and 9.7% at the
-top.
+share is above the cap. Run 024 ended with 0% SLVT in the bank and 8.6% at the
+top, none of it in hold buffers.
 
 Wire parasitics
 ===============
@@ -372,8 +381,13 @@ and hold are in picoseconds, slew and capacitance in percent of each limit.
    * - ``eco``
      - 5
      - 5
-     - 5
-     - 5
+     - 20
+     - 10
+
+At the top the placement repairs slew to half the limit instead of 80%. The
+placement estimate reads the fill bus's wires in the spine 1.4 to 2.4 times
+too fast against extraction (three in four of the bus's nets over 50 um up to
+1.6 times), so its slew repairs otherwise came only in the ECO.
 
 Before the tree the clocks are ideal with the arrivals below, taken from the
 routed trees, and the skew is added to the setup uncertainty.
@@ -411,8 +425,10 @@ sign-off's extraction of the routed layout (specification, Threshold voltage
 and correlation). The own check ``wire_cap`` pairs each net over 20 um of the
 flow's global-route estimate with the extracted net of the same pins, and
 ``preroute_slack`` compares each pre-route stage's setup slack with the
-routed slack at the 200 worst routed endpoints. The release run, run 020,
-gave the figures below.
+routed slack at the 200 worst routed endpoints. Nets that a repair after
+global routing split with a buffer keep their name on the driver's stub, so
+the wire check pairs a net only where both sides give it the same pins, by
+instance and pin name. The release run, run 024, gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -423,12 +439,12 @@ gave the figures below.
      - Within 15%
      - Target
    * - ``l15_bank``
-     - 3,728
-     - 65.5%
+     - 3,687 (1 left out)
+     - 67.2%
      - 90%
    * - ``l15``
-     - 18,675
-     - 78.3%
+     - 18,700 (112 left out)
+     - 77.2%
      - 90%
 
 The pre-route figures give how much better than routed each stage reads
@@ -446,50 +462,50 @@ The pre-route figures give how much better than routed each stage reads
      - Endpoints over
    * - ``l15_bank``
      - placement
-     - +75.9 ps
-     - +1.4 ps
-     - -6.7 ps
-     - 1
+     - +79.9 ps
+     - +27.4 ps
+     - +17.9 ps
+     - 7
    * -
      - clock tree
-     - +37.7 ps
-     - -34.1 ps
-     - -42.4 ps
-     - 1
+     - +10.9 ps
+     - +5.7 ps
+     - -2.4 ps
+     - 0
    * -
      - global route
-     - -13.3 ps
-     - -17.7 ps
-     - -26.6 ps
+     - -14.7 ps
+     - -19.0 ps
+     - -22.6 ps
      - 0
    * - ``l15``
      - placement
-     - +165.5 ps
-     - +111.6 ps
-     - +58.2 ps
-     - 149
+     - +133.0 ps
+     - +70.3 ps
+     - +20.1 ps
+     - 81
    * -
      - clock tree
-     - +219.9 ps
-     - +66.6 ps
-     - -206.6 ps
-     - 45
+     - +146.6 ps
+     - +96.5 ps
+     - +20.2 ps
+     - 52
    * -
      - global route
-     - +200.8 ps
-     - +47.3 ps
-     - -0.6 ps
-     - 27
+     - +139.1 ps
+     - +74.2 ps
+     - +20.2 ps
+     - 53
 
-Neither target is met. The bank misses at one endpoint, the enable of a clock
-gate in the miss-status table, whose cone the repair after global routing
-rebuilt. At the top the worst endpoints after the tree are the fill bus from
-``u_fill0`` to the spine fill registers, whose 400 um wires get their slew
-repairs only once global routing has routed them, and at placement the input
-ports, whose hold buffers the tree stage adds. The means show the pessimism
-that remains: the bank's stages read 7 to 42 ps worse than routed on average, and the top's tree
-stage reads 207 ps worse, from the hold buffers that it inserts in full and
-that later stages resize.
+Neither target is met. In the bank seven endpoints, SRAM and register
+inputs, read up to 80 ps better at placement, and the later stages meet the
+target. At the top 35 of the 200 worst endpoints are read paths from the fill
+SRAMs to the spine fill registers, whose data paths the stages read 80 to
+204 ps better on average than routed: the estimates take the fill bus's dense
+wires in the spine at a fraction of their extracted delay, even with the
+top's slew repair at half the limit at placement. The hold buffers, which
+release 1.0 gave as the top's main cause, are no longer among the causes; the
+tree stage's mean moved from -206.6 ps to +20.2 ps.
 
 Clock trees
 ===========
@@ -559,9 +575,23 @@ arrives at the slow corner no more than 50 ps ahead of the slice registers'
 mean (``tree(sram_lead)``), and the leaf buffers left without a load are
 removed. The lead keeps the flat spread over all sinks inside 100 ps.
 
+Once the constraints count from the built tree, the top's tree is evened out
+against its 40 ps bound (``tree(even_skew)``). In run 022 the builder had
+left the fill region's registers, port registers of the R channel among
+them, 53 ps after the port registers' mean at SS behind two ``BUFx4``
+stages, against the sign-off's port skew limit of 45.45 ps. Evened out, the
+tree stage's registers span 383 to 436 ps at SS about a mean of 410 ps, and
+the fill SRAMs stay 19 to 24 ps ahead of the read data slice. The bank keeps
+its tree as built.
+
 After the tree, buffers whose loads all stand in one placement region join
 that region, the cells are legalized, and the constraints are read again with
 propagated clocks, which moves the port budgets to the tree's mean arrival.
+The latencies that stood for the tree on the clock gates and partition clock
+pins are removed first, because a second reading of the constraints keeps
+them. Until release 1.1 the tree stage repaired the 12,958 registers behind
+them at the top as ideal clocks, 395 ps late, and padded 2,169 output paths
+that met hold by 68 ps or more.
 Repair then runs at the slow and fast corners in one session, so that a hold
 cure at the fast corner is paid for in setup at the slow one.
 
@@ -575,20 +605,20 @@ The measured trees are given below.
      - ``l15_bank``
      - ``l15``
    * - mean clock arrival at the registers, SS
-     - 180 ps at the port registers (run 020)
-     - 436 ps at the port registers (run 020)
+     - 179 ps at the port registers (run 024)
+     - 427 ps at the port registers (run 024)
    * - clock skew and port skew, sign-off
-     - 21.2 ps, 13.9 ps (run 020)
-     - 45.9 ps, 25.5 ps (run 020)
+     - 22.3 ps, 12.3 ps (run 024)
+     - 41.7 ps, 25.6 ps (run 024)
    * - clock pin slew, TT
-     - 36.7 ps (run 020)
-     - 43.8 ps (run 020)
+     - 35.3 ps (run 024)
+     - 42.4 ps (run 024)
    * - insertion from the ``clk`` pin, flat, SS
      -
-     - 495.0 ps (run 020)
+     - 481.3 ps (run 024)
    * - skew over all sinks of both levels, flat, SS
      -
-     - 54.6 ps (run 020)
+     - 47.6 ps (run 024)
 
 Power grid
 ==========
@@ -759,6 +789,46 @@ flop passes on QN, so a chain with an odd count inverts. The stage writes the
 order of every chain to ``3_2_scan_chains.txt`` and the count and output
 polarity to ``reports/scan_chains.rpt``.
 
+The chains are ordered again once the clock tree stands, before any repair,
+because consecutive flops on different leaves needed hold buffers on 5,390
+of the top's scan hops in release 1.0. Each clock's flops are chained in a
+depth-first walk of its tree, so that consecutive flops share a leaf and
+consecutive leaves share most of their clock path. Among the branches of a
+net the one that arrives later at the fast corner goes first, so a hop
+between leaves launches from the later clock into the earlier one, where the
+hold check needs no padding. Within a leaf the flops follow a short path by
+location. The walk is cut into the clock's chains at their stitched lengths,
+and the chains take the pieces in the order that keeps the wires from and to
+their ports shortest. The old scan wiring and the buffers that served only it
+are removed, and the new order is written to ``4_1_scan_chains.txt``. The
+counts of the release run (run 024) are given below. The top's chains grow
+by 9 mm because the walk follows the tree, not the shortest path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - ``l15_bank`` stitched
+     - ``l15_bank`` ordered
+     - ``l15`` stitched
+     - ``l15`` ordered
+   * - hops between leaves
+     - 2,168
+     - 159
+     - 9,971
+     - 491
+   * - hop length
+     - 14.8 mm
+     - 13.2 mm
+     - 38.1 mm
+     - 47.0 mm
+   * - hold buffers on scan paths, routed
+     - 481 (release 1.0)
+     - 3
+     - 6,376 (release 1.0)
+     - 4
+
 The mode ``shift`` runs both clocks at 10 ns with ``scan_en`` and
 ``test_mode`` held at 1, and times every port at 4 ns. In the sign-off's mode
 ``func`` the top holds both at 0. The layout runs without the sign-off's mode
@@ -776,8 +846,10 @@ The ECO stage opens the routed database at the slow and fast corners and
 extracts it. When setup or hold misses its margin at either corner, or a
 slew, capacitance or fanout limit is broken, it runs rounds of repair on the
 extracted wires. Each round reroutes only the nets it touched and extracts
-again, and a round that ends worse is taken back. Hold ends that the rounds
-leave, because every cure would cost setup on the same ends, are then cured
+again, and a round that ends worse is taken back. Hold is repaired after the
+rounds with the hold buffer list, and the touched nets are routed and
+extracted again, as after detailed routing. Hold ends that this repair
+leaves, because every cure would cost setup on the same ends, are then cured
 on their own and may take setup below its margin. This pass was added for the
 top's ends from ``axi_rdata`` into the fill SRAMs, on which the sign-off read
 setup 18 ps better and hold 7 ps worse than the flow (run 008).

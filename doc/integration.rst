@@ -88,14 +88,14 @@ Clocks
 beside the cluster's clock root. ``pclk`` is asynchronous to ``clk``. Inside
 the block a root buffer stands in the west channel level with the ``clk``
 pin. The insertion delay from the ``clk`` pin to any sink is at most 595 ps
-and the skew over all sinks at most 100 ps. Run 020 measured 495.0 ps and
-54.6 ps at the slow corner, with both levels flat.
+and the skew over all sinks at most 100 ps. Run 024 measured 481.3 ps and
+47.6 ps at the slow corner, with both levels flat.
 
 The port delays of the block are referenced to the mean clock arrival at its
 port registers. The cores and the L2 port must clock their interface
 registers at that latency, within plus or minus 50 ps, so that they fall
-inside the block's skew window. The routed figures of run 020, which replace
-the planned 560 ps, are listed below; the port registers lie within 18 ps of
+inside the block's skew window. The routed figures of run 024, which replace
+the planned 560 ps, are listed below; the port registers lie within 19 ps of
 the mean at the typical corner and within 26 ps at the slow one.
 
 .. list-table::
@@ -105,11 +105,11 @@ the mean at the typical corner and within 26 ps at the slow one.
    * - Corner
      - Mean arrival at the port registers
    * - SS
-     - 436 ps
+     - 427 ps
    * - TT
-     - 342 ps
+     - 329 ps
    * - FF
-     - 288 ps
+     - 274 ps
 
 Port timing
 ===========
@@ -281,9 +281,9 @@ The power figures are listed below.
    * - fill SRAMs, 2 x ``fakeram7_64x256``
      - 6 mW each, 12 mW
    * - each partition, workload, TT
-     - 59.0 mW (run 020)
+     - 59.0 mW (run 024)
    * - whole block, workload, TT
-     - 273.4 mW (run 020)
+     - 271.7 mW (run 024)
 
 The SRAM figures are taken as given, not characterized.
 
@@ -334,10 +334,10 @@ listed below.
      - constraints of each mode as read on the routed layout
 
 The SRAM timing views of the kit are typical only (0.70 V, 25 C), so SRAM
-arcs carry a 10% derate at every corner. Every figure that rests on them is
-an estimate. This covers the SRAM arcs of the Liberty models at SS and FF, the
-paths into and out of the SRAMs (the top's hold slack is +4.1 ps at FF in
-run 020), and the SRAM
+arcs and their setup and hold checks carry a 10% derate at every corner.
+Every figure that rests on them is an estimate. This covers the SRAM arcs of
+the Liberty models at SS and FF, the paths into and out of the SRAMs (the
+top's hold slack is +4.1 ps at FF in run 024), and the SRAM
 power behind the IR figures.
 
 Scan
@@ -373,7 +373,10 @@ flops are on no chain.
 Known limitations
 =================
 
-The block is signed off with the open targets and the weaknesses below.
+Both levels pass the sign-off, and the project's own checks of the two
+correlation targets below fail, so ``make signoff`` ends in error. The block
+is handed off with those open targets and the weaknesses below. The release
+1.0 edition of this table held unfilled figures in its first two rows.
 
 .. list-table::
    :header-rows: 1
@@ -385,27 +388,28 @@ The block is signed off with the open targets and the weaknesses below.
      - Run
    * - wire capacitance after global routing against extraction, nets over
        20 um within 15%
-     - @BWC@ (bank), @TWC@ (top)
+     - 67.2% (bank), 77.2% (top)
      - 90%
-     - 020
+     - 024
    * - pre-route slack of the 200 worst routed endpoints, better than
        routed, worst at placement, clock tree and global route
-     - bank @BPREW@; top @TPREW@
+     - bank +79.9, +10.9 and -14.7 ps; top +133.0, +146.6 and +139.1 ps
      - 30 ps
-     - 020
-   * - hold slack of the top at FF
-     - +4.1 ps, slice registers into ``u_fill0``, an SRAM with a typical view
-       only
+     - 024
+   * - hold slack at FF
+     - top +4.1 ps, bank +2.7 ps, at the hold repair's own margin; the SRAM
+       checks carry their 10% derate
      - at least 0 ps, met
-     - 020
-   * - SRAM setup and hold checks
-     - 50 ps, not derated; only the SRAM delays carry 10%
+     - 024
+   * - hold buffers on input ports
+     - 564 at the top, 383 in the bank
      - none set
-     - 020
+     - 024
    * - design rule deck
-     - 250 of the top's 1,248 windows, a sample, not the whole die
+     - 250 of the top's 1,248 windows and 42 of the bank's 207, a sample,
+       not the whole die
      - whole die
-     - 020
+     - 024
 
 The spine grew from the planned 52 um to 81 um so that global routing of the
 top had no overflow (run 005), which makes the die 1.85:1 instead of the

@@ -251,3 +251,75 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um
+   * - 021
+     - ``l15_bank``
+     - final, flow only, hold buffers 3,253 to 824
+     - +31.1 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0 (router)
+     - 227.23 x 88.02 um
+   * - 021
+     - ``l15``
+     - final, flow only, hold buffers 14,651 to 768
+     - +9.5 ps
+     - 0
+     - +8.9 ps
+     - 0
+     - 0 (router)
+     - 475.20 x 257.04 um
+   * - 022
+     - ``l15_bank``
+     - sign-off, whole, record, PASS
+     - +41.3 ps
+     - 0
+     - +2.7 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 022
+     - ``l15``
+     - sign-off, whole, record, FAIL on port skew (53.0 ps)
+     - +37.0 ps
+     - 0
+     - +5.4 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um
+   * - 023
+     - ``l15_bank``
+     - sign-off, whole, record, PASS
+     - +41.3 ps
+     - 0
+     - +2.7 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 023
+     - ``l15``
+     - sign-off, whole, record, PASS, tree evened out
+     - +47.1 ps
+     - 0
+     - +4.1 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um
+   * - 024
+     - ``l15_bank``
+     - release 1.1, sign-off whole, release bars, PASS
+     - +41.3 ps
+     - 0
+     - +2.7 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 024
+     - ``l15``
+     - release 1.1, sign-off whole, release bars, PASS
+     - +47.1 ps
+     - 0
+     - +4.1 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

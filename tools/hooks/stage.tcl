@@ -39,6 +39,23 @@ proc keep_nets_on_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
 
+# Wire values of one layer for the estimates. After global routing, laypnr
+# prices each um of a wire between a lone and a crowded one (-crowding), by
+# how full the global route's cells are along it. A layer keeps its factors
+# until they are set again, and a layer never set has factors of its own
+# (0.68 and 1.64, read off estimates of release 1.1), so every call gives them.
+proc set_layer_values {layer resistance capacitance lone crowded} {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance \
+        -crowding [list $lone $crowded]
+}
+
+# The layer table (flow/common/layer_rc.tcl) with its crowding factors
+proc apply_layer_table {} {
+    foreach {layer resistance capacitance lone crowded} $::layer_table {
+        set_layer_values $layer $resistance $capacitance $lone $crowded
+    }
+}
+
 # Extraction rules for the estimates of the routed stages
 proc use_extraction_rules {} {
     global kit
@@ -80,3 +97,18 @@ proc check_routes {report} {
 proc count_wiring_faults {} {
     check_wiring
 }
+
+# ----------------------------------------------------------------------------
+# Wire values
+# ----------------------------------------------------------------------------
+
+# The layer table was just read by the stage; its crowding factors are
+# laypnr's own and are set here.
+apply_layer_table
+
+# laypnr's extraction of the routed stages, the ECO and the final stage
+# follows the engine chosen here. On release 1.1's routed levels its
+# default engine read net capacitance 9.2% (bank) and 8.3% (top) above the
+# sign-off's extraction on the median, the older engines 5.0% and 7.4%, with
+# a narrower spread (run 025). The three older engines read alike.
+set_extraction_version e6c046fa

@@ -91,6 +91,8 @@ def read_records(path):
                 level["level"] = fields[1]
             elif kind == "build" and len(fields) == 2:
                 level["build"] = fields[1]
+            elif kind == "hold_list" and len(fields) == 2:
+                level["hold_list"] = fields[1].split(",")
             elif kind == "stage_total" and len(fields) == 3:
                 level["stages"][fields[1]] = int(fields[2])
             elif kind == "reused_names" and len(fields) == 2:
@@ -121,7 +123,7 @@ def read_records(path):
                 level["hops"].append(fields[3] == "1")
             else:
                 raise CensusError(f"{where}: unparsed line '{line.rstrip()}'")
-    for key, record in (("level", "level"), ("build", "build"), ("reused", "reused_names")):
+    for key, record in (("level", "level"), ("build", "build"), ("hold_list", "hold_list"), ("reused", "reused_names")):
         if key not in level:
             raise CensusError(f"{path}: no {record} line, the session did not finish")
     for state in ("routed", "after", "before", "before_slow"):
@@ -301,6 +303,8 @@ def summarize(level):
         masters[buffer["master"]] = masters.get(buffer["master"], 0) + 1
     summary["masters"] = dict(sorted(masters.items(), key=lambda item: -item[1]))
     summary["slvt"] = sum(count for master, count in masters.items() if master.endswith("_SL"))
+    summary["hold_list"] = level["hold_list"]
+    summary["off_list"] = sum(count for master, count in masters.items() if master not in level["hold_list"])
 
     for klass in CLASSES:
         members = [buffer for buffer in buffers if buffer["class"] == klass]
@@ -470,7 +474,14 @@ def render(summaries):
             lines.append(f"  {grouped(none)} buffers are named in no stage database")
         lines.append("")
 
-        lines.append("Cells of the buffers:")
+        lines.append("Hold buffers by cell, against the kit's hold buffer list:")
+        rows = [[master, grouped(count), "on the list" if master in summary["hold_list"] else "OFF THE LIST"]
+                for master, count in summary["masters"].items()]
+        rows.append(["total", grouped(summary["buffers"]), f"{grouped(summary['off_list'])} off the list"])
+        lines.extend(lay_out(rows, ["cell", "buffers", "kit(hold_buffers)"]))
+        lines.append("")
+
+        lines.append("Cells of the buffers by class:")
         for klass in CLASSES:
             masters = classes[klass]["masters"]
             if masters:

@@ -49,6 +49,7 @@ foreach stage $stages {
 # ----------------------------------------------------------------------------
 
 source $source/kit/kit.tcl
+puts $records "hold_list\t[join $kit(hold_buffers) ,]"
 set_thread_count $::env(THREADS)
 
 define_corners slow fast

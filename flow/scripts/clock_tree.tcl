@@ -35,7 +35,7 @@ repair_design \
     -slew_margin $margin(clock_tree,slew) \
     -cap_margin  $margin(clock_tree,cap)
 
-repair_timing -setup
+repair_setup
 # Hold is repaired in full here, so that the stage's slack already pays for
 # the buffers: at the top the stock cap of a fifth of the cells stopped at
 # 10,392 buffers with hold at -81 ps into the partitions, and global routing

@@ -107,6 +107,30 @@ proc with_hold_buffers {body} {
     return -options $options $message
 }
 
+# Setup repair. The tool's setup repair ends with a hold pass of its own on
+# the ends that it made worse, and that pass takes any buffer: in release
+# 1.1 it put 30 BUFx4 among the bank's hold buffers. No option of the call
+# stops the pass (a hold margin of -1 ns and leaving out the finish were
+# tried), so its buffers go onto the kit's strongest hold buffer at once,
+# and stay there as the hold repair's own do.
+proc repair_setup {args} {
+    global kit
+    repair_timing -setup {*}$args
+    set target [lsearch -inline -glob $kit(hold_buffers) BUF*]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]]} {
+            continue
+        }
+        if {[[$inst getMaster] getName] ni $kit(hold_buffers)} {
+            replace_cell [$inst getName] $target
+            incr moved
+        }
+        $inst setDoNotTouch 1
+    }
+    puts "hold cells: $moved placed by setup repair moved onto $target"
+}
+
 # Hold repair on a routed level where the fast corner misses the margin; the
 # touched nets are routed and extracted again.
 proc repair_hold_on_routes {hold_margin drc_report args} {

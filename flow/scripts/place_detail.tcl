@@ -51,7 +51,7 @@ repair_design \
     -slew_margin $margin(place,slew) \
     -cap_margin  $margin(place,cap)
 
-repair_timing -setup
+repair_setup
 
 detailed_placement
 check_placement -verbose

@@ -25,7 +25,7 @@ global_route -start_incremental
 repair_design \
     -slew_margin $margin(global_route,slew) \
     -cap_margin  $margin(global_route,cap)
-repair_timing -setup
+repair_setup
 with_hold_buffers {
     repair_hold $margin(global_route,hold) -setup_margin 0
 }

@@ -19,6 +19,12 @@ LEAST_NETS = 50
 OUTLIER    = 3.0
 BANDS      = [(20, 50), (50, 100), (100, 200), (200, 1e9)]
 SPEF_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6, "OHM": 1.0, "KOHM": 1e3}
+PARTS      = ["lone", "crowded"]
+
+# The layout tool's own crowding factors, which it takes for a layer given
+# none: an estimate without factors equals 0.682 times the lone and 1.636
+# times the crowded part of the length on every net (release 1.1's bank).
+TOOL_CROWDING = (0.682, 1.636)
 
 # Via resistance in ohm per cut, as the extraction rules and the sign-off
 # take it; the table keeps it.
@@ -97,11 +103,22 @@ def read_kinds(path):
 
 
 def read_old(path):
+    """Resistance (ohm/um), capacitance (fF/um) and crowding factors (lone,
+    crowded) of each layer. A table from before the factors gives the layout
+    tool's own, which it takes for a layer that is given none."""
+    text = Path(path).read_text()
     old = {}
-    for line in Path(path).read_text().splitlines():
-        found = re.match(r"set_layer_rc\s+-layer\s+(M\d)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
-        if found:
-            old[found.group(1)] = (float(found.group(2)) * 1000, float(found.group(3)))
+    block = re.search(r"set ::layer_table \{(.*?)\}", text, re.S)
+    if block:
+        fields = block.group(1).split()
+        for index in range(0, len(fields), 5):
+            layer, resistance, capacitance, lone, crowded = fields[index:index + 5]
+            old[layer] = (float(resistance) * 1000, float(capacitance), (float(lone), float(crowded)))
+    else:
+        for line in text.splitlines():
+            found = re.match(r"set_layer_rc\s+-layer\s+(M\d)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
+            if found:
+                old[found.group(1)] = (float(found.group(2)) * 1000, float(found.group(3)), TOOL_CROWDING)
     if sorted(old) != LAYERS:
         raise FitError(f"{path} does not give every layer of {', '.join(LAYERS)}")
     return old
@@ -116,11 +133,17 @@ class Level:
         folder = Path(work) / name
         route = folder / GLOBAL_ROUTE
         self.kinds = read_kinds(route / "kinds.txt")
-        units = [read_spef(route / f"{layer}.spef") for layer in LAYERS]
+        units = [read_spef(route / f"{layer}.{part}.spef") for layer in LAYERS for part in PARTS]
         self.via_ohms = read_spef(route / "vias.spef")[1]
-        self.route_pins = units[1][2]
-        self.route_c = {net: [unit[0].get(net, 0.0) for unit in units] for net in units[1][0]}
-        self.route_r = {net: [unit[1].get(net, 0.0) for unit in units] for net in units[1][0]}
+        self.route_pins = units[2][2]
+        # Per net: the lone and crowded parts of its length on each layer, in
+        # the order M1 lone, M1 crowded, M2 lone, ...; resistance is the same
+        # in both parts' estimates and is taken from the lone one.
+        self.route_parts = {net: [unit[0].get(net, 0.0) for unit in units] for net in units[2][0]}
+        self.route_c = {net: [parts[2 * index] + parts[2 * index + 1] for index in range(len(LAYERS))]
+                        for net, parts in self.route_parts.items()}
+        self.route_r = {net: [units[2 * index][1].get(net, 0.0) for index in range(len(LAYERS))]
+                        for net in units[2][0]}
         self.placed = read_spef(folder / PLACED / "steiner.spef")
         self.placed_vias = read_spef(folder / PLACED / "vias.spef")[1]
         self.tree = read_spef(folder / CLOCK_TREE / "steiner.spef")
@@ -139,7 +162,7 @@ class Level:
         """Signal nets over 20 um by their global route, found in the extraction."""
         for net, lengths in self.route_c.items():
             if self.signal(net) and sum(lengths) > LENGTH_UM and self.same(net, self.route_pins):
-                yield net, lengths, self.route_r[net], self.via_ohms.get(net, 0.0)
+                yield net, self.route_parts[net], self.route_r[net], self.via_ohms.get(net, 0.0)
 
 
 # ----------------------------------------------------------------------------
@@ -160,20 +183,40 @@ def relative_fit(rows, targets):
 
 
 def fit_layers(levels):
+    """Resistance per layer, and capacitance per layer for a lone and a
+    crowded wire. The table gives a layer's lone value as its capacitance
+    and the crowded one as a factor of it. A layer with fewer than LEAST_NETS
+    nets on it keeps what it had."""
     rows_c, targets_c, rows_r, targets_r = [], [], [], []
     for level in levels:
-        for net, lengths, resistances, via_ohms in level.route_samples():
-            rows_c.append(lengths)
+        for net, parts, resistances, via_ohms in level.route_samples():
+            rows_c.append(parts)
             targets_c.append(level.capacitance[net])
             if level.resistance.get(net, 0) > via_ohms > 0 or (level.resistance.get(net, 0) > 0 and via_ohms == 0):
                 rows_r.append(resistances)
                 targets_r.append(level.resistance[net] - via_ohms)
-    lengths = numpy.array(rows_c)
+    parts = numpy.array(rows_c)
+    lengths = parts[:, 0::2] + parts[:, 1::2]
     used = [index for index, _ in enumerate(LAYERS) if numpy.count_nonzero(lengths[:, index] > 1.0) >= LEAST_NETS]
-    capacitance = relative_fit([[row[index] for index in used] for row in rows_c], targets_c)
+    columns = [2 * index + part for index in used for part in (0, 1)]
+    capacitance = relative_fit(parts[:, columns], targets_c)
     resistance = relative_fit([[row[index] for index in used] for row in rows_r], targets_r)
-    table = {LAYERS[index]: (resistance[position], capacitance[position]) for position, index in enumerate(used)}
+    table = {}
+    for position, index in enumerate(used):
+        lone, crowded = capacitance[2 * position], capacitance[2 * position + 1]
+        if lone <= 0 or crowded <= 0:
+            raise FitError(f"{LAYERS[index]}: the fit gives a lone wire {lone:.4f} and a crowded one {crowded:.4f} fF/um")
+        table[LAYERS[index]] = (resistance[position], lone, (1.0, crowded / lone))
     return table, len(rows_c)
+
+
+def estimate(parts, table):
+    """A net's capacitance from its lone and crowded lengths per layer."""
+    total = 0.0
+    for index, layer in enumerate(LAYERS):
+        _, capacitance, (lone, crowded) = table[layer]
+        total += capacitance * (lone * parts[2 * index] + crowded * parts[2 * index + 1])
+    return total
 
 
 def fit_wire(levels, clock, table):
@@ -216,9 +259,9 @@ def within(estimate, extracted):
 def route_shares(level, table):
     """Share within 15% after global routing: all, by length band, by main layer."""
     total, bands, layers = [0, 0], {}, {}
-    for net, lengths, _, _ in level.route_samples():
-        estimate = sum(length * table[layer][1] for layer, length in zip(LAYERS, lengths))
-        good = within(estimate, level.capacitance[net])
+    for net, parts, _, _ in level.route_samples():
+        good = within(estimate(parts, table), level.capacitance[net])
+        lengths = level.route_c[net]
         length = sum(lengths)
         band = next(f"{low:.0f}-{high:.0f} um" if high < 1e9 else f"over {low:.0f} um"
                     for low, high in BANDS if low < length <= high)
@@ -254,18 +297,29 @@ def write_table(path, table, signal, clock, source):
         "# Wire resistance and capacitance per layer, both levels",
         "# " + "=" * 76,
         "",
-        f"# Generated by flow/setup/fit_layer_rc.py from {source}. Resistance",
-        "# in kilohm per um and capacitance in fF per um, per um of the global",
-        "# route as the estimate draws it. M8 and M9 carry power only and take the",
-        "# extraction rules' resistance, as do the vias.",
+        f"# Generated by flow/setup/fit_layer_rc.py (make layer-rc-fit) from {source}.",
+        "# Resistance in kilohm per um and capacitance in fF per um, per um of the",
+        "# global route as the estimate draws it. After global routing the",
+        "# estimate prices each um between a lone and a crowded wire, by how full",
+        "# the global route is along it: the capacitance is a lone wire's, and the",
+        "# two factors scale it for a lone and for a crowded wire. The stage hook",
+        "# sets the factors. M8 and M9 carry power only and take the extraction",
+        "# rules' resistance, as do the vias.",
         "",
-        "#               layer        resistance             capacitance",
+        "#     layer  resistance   capacitance  lone   crowded",
+        "set ::layer_table {",
     ]
     for layer in LAYERS:
-        resistance, capacitance = table[layer]
-        lines.append(f"set_layer_rc    -layer {layer}    -resistance {resistance / 1000:.5e} -capacitance {capacitance:.5e}")
+        resistance, capacitance, (lone, crowded) = table[layer]
+        lines.append(f"      {layer}     {resistance / 1000:.5e}  {capacitance:.5e}  {lone:.3f}  {crowded:.3f}")
+    lines += [
+        "}",
+        "foreach {layer resistance capacitance lone crowded} $::layer_table {",
+        "    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance",
+        "}",
+    ]
     for layer, resistance in POWER_ONLY.items():
-        lines.append(f"set_layer_rc    -layer {layer}    -resistance {resistance:.1e}")
+        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.1e}")
     lines += ["", "#               via          resistance"]
     for via, ohms in VIAS.items():
         lines.append(f"set_layer_rc    -via {via}      -resistance {ohms / 1000:.3e}")
@@ -303,10 +357,14 @@ def main():
     fitted, count = fit_layers(levels)
     table = {layer: fitted.get(layer, old[layer]) for layer in LAYERS}
     print(f"layers fitted over {count} nets; a layer with fewer than {LEAST_NETS} nets on it keeps its value")
-    print(f"{'layer':6} {'ohm/um was':>11} {'ohm/um':>9} {'fF/um was':>10} {'fF/um':>8}")
+    print(f"{'layer':6} {'ohm/um was':>11} {'ohm/um':>9} {'lone fF/um was':>15} {'lone fF/um':>11} "
+          f"{'crowded fF/um was':>18} {'crowded fF/um':>14}")
     for layer in LAYERS:
         kept = "" if layer in fitted else "  kept"
-        print(f"{layer:6} {old[layer][0]:11.2f} {table[layer][0]:9.2f} {old[layer][1]:10.4f} {table[layer][1]:8.4f}{kept}")
+        was = old[layer][1] * old[layer][2][0], old[layer][1] * old[layer][2][1]
+        now = table[layer][1] * table[layer][2][0], table[layer][1] * table[layer][2][1]
+        print(f"{layer:6} {old[layer][0]:11.2f} {table[layer][0]:9.2f} {was[0]:15.4f} {now[0]:11.4f} "
+              f"{was[1]:18.4f} {now[1]:14.4f}{kept}")
 
     signal = fit_wire(levels, False, table)
     clock = fit_wire(levels, True, table)

@@ -5,7 +5,7 @@
 
 # With one layer at 1 ohm and 1 fF per um and every other at nothing, an
 # estimate gives each net's length on that layer as the flow's estimate
-# sees it. A fit of the layer table to extraction then needs no model of
+# sees it, split after global routing into its lone and crowded parts. A fit of the layer table to extraction then needs no model of
 # the estimate.
 
 source flow/scripts/open.tcl
@@ -17,9 +17,14 @@ file mkdir $folder
 set layers {M1 M2 M3 M4 M5 M6 M7}
 set vias   {V1 V2 V3 V4 V5 V6 V7 V8}
 
+# The estimate after global routing prices each um of a layer between a lone
+# and a crowded wire, by how crowded the global route is where it runs, and
+# a layer keeps its factors until they are set again. Every layer is
+# therefore set with its factors each time: the lone and the crowded parts of
+# a net's length come from two estimates, one with each factor at 1.
 proc zero_table {} {
     foreach layer $::layers {
-        set_layer_rc -layer $layer -resistance 1e-9 -capacitance 1e-9
+        set_layer_values $layer 1e-9 1e-9 1.0 1.0
     }
     foreach via $::vias {
         set_layer_rc -via $via -resistance 1e-9
@@ -35,13 +40,15 @@ close $output
 
 if {$::env(UNIT_ESTIMATE) eq "global_routing"} {
     foreach layer $layers {
-        zero_table
-        set_layer_rc -layer $layer -resistance 1e-3 -capacitance 1.0
-        estimate_parasitics -global_routing -spef_file $folder/$layer.spef
+        foreach {part lone crowded} {lone 1.0 0.0 crowded 0.0 1.0} {
+            zero_table
+            set_layer_values $layer 1e-3 1.0 $lone $crowded
+            estimate_parasitics -global_routing -spef_file $folder/$layer.$part.spef
+        }
     }
     source flow/common/layer_rc.tcl
     foreach layer $layers {
-        set_layer_rc -layer $layer -resistance 1e-9 -capacitance 1e-9
+        set_layer_values $layer 1e-9 1e-9 1.0 1.0
     }
     estimate_parasitics -global_routing -spef_file $folder/vias.spef
 } else {

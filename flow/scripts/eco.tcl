@@ -56,22 +56,28 @@ extract_for_timing
 # Misses at either corner
 # ----------------------------------------------------------------------------
 
-set misses {}
-foreach scene {slow fast} {
-    set handle [sta::find_scene $scene]
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $handle max]]
-    set hold  [sta::time_sta_ui [sta::worst_slack_scene $handle min]]
-    if {$setup < $margin(eco,setup)} {
-        lappend misses [format "setup %.1f ps at %s" $setup $scene]
+proc eco_misses {kinds report} {
+    global margin
+    set misses {}
+    foreach scene {slow fast} {
+        set handle [sta::find_scene $scene]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $handle max]]
+        set hold  [sta::time_sta_ui [sta::worst_slack_scene $handle min]]
+        if {"setup" in $kinds && $setup < $margin(eco,setup)} {
+            lappend misses [format "setup %.1f ps at %s" $setup $scene]
+        }
+        if {"hold" in $kinds && $hold < $margin(eco,hold)} {
+            lappend misses [format "hold %.1f ps at %s" $hold $scene]
+        }
     }
-    if {$hold < $margin(eco,hold)} {
-        lappend misses [format "hold %.1f ps at %s" $hold $scene]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    if {[file size $report]} {
+        lappend misses "limits, see $report"
     }
+    return $misses
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco.before.rpt
-if {[file size $reports/5_3_eco.before.rpt]} {
-    lappend misses "limits, see $reports/5_3_eco.before.rpt"
-}
+
+set misses [eco_misses {setup hold} $reports/5_3_eco.before.rpt]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -92,6 +98,20 @@ if {[llength $misses]} {
 # the top's ends from axi_rdata into the fill SRAMs the sign-off read setup
 # 18 ps better and hold 7 ps worse than this stage's extraction.
 repair_hold_on_routes $margin(eco,hold) $reports/5_3_eco.drc.rpt -allow_setup_violations
+
+# The hold repair routes the nets that it touched again, and in the crowded
+# spine the incremental route can take a net the long way round: in run 025
+# a net of u_axi_ar came out at 44 fF and 503 ps of slew after the hold
+# repair, and setup fell from +7.5 to -114.3 ps, which no later step saw. So
+# setup and the limits are judged again on a whole extraction, and repaired
+# once more where they miss.
+extract_for_timing
+set misses [eco_misses {setup} $reports/5_3_eco.after_hold.rpt]
+if {[llength $misses]} {
+    puts "eco: after the hold repair, [join $misses {, }]"
+    repair_on_routes $margin(eco,setup) $reports/5_3_eco.drc.rpt
+    repair_hold_on_routes $margin(eco,hold) $reports/5_3_eco.drc.rpt
+}
 
 check_routes $reports/5_3_eco.drc.rpt
 set violations [count_markers $reports/5_3_eco.drc.rpt]

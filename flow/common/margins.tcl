@@ -44,33 +44,9 @@ foreach {plan_level registers gates partitions skew} $clock_plan {
 }
 unset plan_level registers gates partitions skew
 
-# Setup margins of the stages before routing by level. Each is the stage's
-# mean gap over routed, extracted slack on the 200 worst routed endpoints
-# (own check preroute_slack, run 026) added to the margin that the stage had,
-# in steps of 5 ps: the bank's were 26, 24 and -15 ps, and it then ended
-# within the 30 ps at the clock tree and at global routing (run 027). The
-# top's stages do not reach the margins that they have (the clock tree ended
-# at -10.5 ps in run 026), and with 80, 85 and 40 ps its routed setup fell to
-# -70.8 ps (run 027), so it keeps the table's.
-#                   stage          l15_bank  l15
-set level_setup {
-                    place          65        40
-                    clock_tree     70        50
-                    global_route   0         10
-}
-foreach {stage bank top} $level_setup {
-    set margin($stage,setup,l15_bank) $bank
-    set margin($stage,setup,l15)      $top
-}
-unset stage bank top
-
 # The constraints read these two before the tree, and the margin at every
 # stage of the layout.
 proc set_stage_estimates {stage level} {
-    if {[info exists ::margin($stage,setup,$level)]} {
-        set ::stage_margin $::margin($stage,setup,$level)
-    } else {
-        set ::stage_margin $::margin($stage,setup)
-    }
+    set ::stage_margin $::margin($stage,setup)
     set ::clock_estimate_now $::clock_estimate($level)
 }

@@ -258,6 +258,6 @@ layer-rc-fit:
 	$(call run_stage,l15,unit_route,$(call unit_estimates,l15,5_1_global_route,global_routing))
 	$(call run_stage,l15,unit_placed,$(call unit_estimates,l15,3_4_place_detail,placement))
 	$(call run_stage,l15,unit_tree,$(call unit_estimates,l15,4_1_clock_tree,placement))
-	$(or $(PYTHON),python3) -B flow/setup/fit_layer_rc.py --work $(RC_FIT) --source "$(RC_SOURCE)" \
+	$(or $(PYTHON),python3) -B flow/setup/fit_layer_rc.py --work $(RC_FIT) --source "$(RC_SOURCE)" $(if $(RC_FIT_WIRES),--fit-wires) \
 	    --level l15_bank=$(BUILD)/signoff/l15_bank/parasitics/SS.spef \
 	    --level l15=$(BUILD)/signoff/l15/parasitics/SS.spef

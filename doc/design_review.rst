@@ -416,3 +416,93 @@ listed below with their fix and the run that covers each.
        and the late one for a setup check, so both are 1.10.
      - run 021; hold and setup of the release run
 
+
+Correlation review
+==================
+
+Release 1.1 signed off both levels and missed the two correlation targets,
+``wire_cap`` (67.2% of the bank's nets and 77.2% of the top's within 15%) and
+``preroute_slack`` (up to +146.6 ps at the top). A split of its estimate
+error by cause (run 025) and the runs after it found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - K1
+     - The layer table priced each layer at one capacitance per um, while
+       the extraction spreads nets of one length on M5 from 0.12 to
+       0.23 fF/um with their neighbours' coupling (run 011), and the
+       estimates read the top's fill bus in the spine 1.4 to 2.4 times too
+       fast. The table was in fact priced with crowding factors, the layout
+       tool's own (0.682 and 1.636), which it takes for a layer given none,
+       and which no fit had seen.
+     - serious
+     - Correlation method changed: the fit takes each net's lone and
+       crowded length after global routing and fits a capacitance for each
+       per layer, to one run's extraction, measured on a later run; the
+       table writes the crowding factors out. Fitted to run 024, it came
+       nearer (bank 67.2% to 72.7%, top 77.2% to 78.4% on run 025) but not
+       to 90%, since the capacitance per um spreads by about 20% among nets
+       of equal crowding, and with it the top's global route stage padded
+       misses that no other stage saw (top hold buffers 1,107 to 1,852). The
+       table in use stays run 011's, its factors written out. The target
+       stays open.
+     - runs 025, 026, 033 and 034; ``wire_cap`` of the release run
+   * - K2
+     - 30 of the bank's hold buffers and 4 of the top's were ``BUFx4``,
+       which the kit's hold buffer list does not hold: the setup repair ends
+       with a hold pass of its own that takes any buffer.
+     - minor
+     - Every setup repair is followed by a move of such cells onto the
+       list's ``BUFx2``, marked dont-touch; ``make hold-census`` counts the
+       hold buffers by cell. Taking them out instead, so that the flow's own
+       repair pads what they padded, gave more hold buffers at the top, not
+       fewer (run 032).
+     - runs 026, 032 and 033; hold census of the release run
+   * - K3
+     - The ECO's hold repair reroutes the nets that it touched, and no step
+       judged setup after it: in run 025 a rerouted net of ``u_axi_ar``
+       took the top to -114.3 ps in the flow and -59.5 ps at sign-off.
+     - serious
+     - The ECO extracts the level after its hold repair and repairs setup
+       and limits again where they miss.
+     - run 026; setup of the release run
+   * - K4
+     - The routed stages, the ECO and the bank's timing views timed on an
+       extraction 9.2% (bank) and 8.3% (top) above the sign-off's on the
+       median.
+     - minor
+     - The older extraction engine, 5.0% and 7.4% above; the rest is on
+       the side of caution for setup and covered by the ECO's hold margin
+       for hold (Layout flow, Wire parasitics).
+     - run 025
+   * - K5
+     - The stage margins of both levels were one set, while the bank's
+       stages read 24 ps too good at the tree and 15 ps too poor at global
+       routing on the mean (run 026).
+     - minor
+     - Tried and not kept: the bank's margins derived from its gaps (65, 70
+       and 0 ps) brought its tree and global route stages within 30 ps
+       (run 027), but the top built on that bank ended at -231.8 ps on the
+       output ports of ``u_rsp_net`` (run 028). The top's own margins were
+       out of reach of its repairs (run 027). One set stays.
+     - runs 027 and 028
+   * - K6
+     - At the top the fill bus (1,115 nets from the fill SRAMs to the spine
+       fill registers) still leads the pre-route gap at global routing
+       (+120.8 ps on the mean over its 24 endpoints, run 026). Its wires run
+       as a dense bundle (61% of their capacitance is coupling), and the
+       routed stages also spend slack on them for limits.
+     - serious
+     - None in this release, and no layout change of the bus was tried.
+       The bus runs through the most crowded part of the die, beside the
+       fill SRAMs, where global routing reported a demand of up to 131% of
+       the tracks (run 026); wider spacing or fewer layers for its 1,115
+       nets would add to that demand. Left open.
+     - run 026; ``preroute_slack`` of the release run

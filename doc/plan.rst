@@ -1303,21 +1303,53 @@ The flow holds the targets below.
      - no more than 30 ps better than routed
 
 The layer RC table is fitted to the sign-off's slow-corner extraction of both
-routed levels. The flow's own estimates of the same databases are made again
-with one layer at unit resistance and capacitance and every other at none,
-which gives each net's length on that layer as the estimate draws it. The
-capacitance and resistance of each layer are then the least-squares fit of the
-relative error over the signal nets longer than 20 um, with a net paired only
-where both sides give it the same pins and left out where a first plain fit
-is off by a factor of three. The vias keep the extraction rules' resistance.
-Before global routing a wire has no layer, so its capacitance is fitted to
-the Steiner estimate of placement, and its resistance is that of the fitted
-layers weighted by the length that routed nets of its kind have on each.
+routed levels, and measured on a later run's global routes and extractions,
+never on the run that it was fitted to. Each stage estimates its wires as
+follows.
 
-The extraction spreads the capacitance of nets of one length and layer by
-about 25% either way, because a wire's coupling depends on its neighbours. A
-per-layer table therefore cannot bring 90% of nets within 15%: on the bank's
-routed lengths the best fit reaches 60% to 68%.
+* Placement and clock tree: one capacitance and resistance per um of the
+  Steiner tree for signal wires and one for clock wires. A wire has no layer
+  and no neighbours yet, so this stage's error is covered by its setup margin
+  and, at the top, by slew repair to half the limit.
+* Global routing: each route layer by layer. The layout tool splits each
+  net's length on a layer into a lone and a crowded part, by how full the
+  global route's cells are where it runs, and the table gives each layer a
+  capacitance and a factor for each part (crowding factors).
+* Detailed routing, ECO and final: the layout tool's extraction with the
+  kit's rules. It reads about 5% (bank) and 7% (top) more capacitance than
+  the sign-off's extraction on the median, which the routed repairs pay for
+  in setup and which the ECO's hold margin covers.
+
+The flow's own estimates of the fitted run's stage databases are made again
+with one layer at unit resistance and capacitance and every other at none,
+once for the lone part and once for the crowded part, which gives each net's
+lone and crowded length on that layer as the estimate draws it. The lone and
+crowded capacitance and the resistance of each layer are then the
+least-squares fit of the relative error over the signal nets longer than
+20 um, with a net paired only where both sides give it the same pins and left
+out where a first plain fit is off by a factor of three. The vias keep the
+extraction rules' resistance. Before global routing a wire has no layer, so
+its capacitance is fitted to the Steiner estimate of placement, and its
+resistance is that of the fitted layers weighted by the length that routed
+nets of its kind have on each.
+
+The table in use holds the values fitted to run 011 with the layout tool's
+own factors, 0.682 and 1.636. Factors fitted to run 024 brought the share of
+nets within 15% nearer (72.7% in the bank and 78.4% at the top, against 67.2%
+and 77.2%), but the top's global route stage then padded misses that no other
+stage saw, and its hold buffers exceeded the release's bound; that table is
+not in use (Layout flow, Wire parasitics).
+
+Crowding explains most of the error, but not enough of it for the target.
+The global route gives each layer's length within 15% for 95% of the bank's
+nets and 96% of the top's. The rest of the error is capacitance per um, which
+follows a net's coupling to its neighbours (correlation +0.84 in the bank and
++0.82 at the top with the extraction's coupling share, +0.64 and +0.77 with
+the estimate's crowded share). Even among nets of one fifth of coupling
+share the capacitance per um spreads by about 20% from the 10th to the 90th
+percentile, so a table priced by the global route's crowding brings about
+three quarters of the bank's nets and four fifths of the top's within 15%,
+not 90% (release 1.1's layouts, runs 025 and 026).
 
 Size
 ----

@@ -323,3 +323,147 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um
+   * - 025
+     - ``l15_bank``
+     - crowding-fitted table, sign-off timing
+     - +36.3 ps
+     - 0
+     - +2.9 ps
+     - 0
+     - not run
+     - 227.23 x 88.02 um
+   * - 025
+     - ``l15``
+     - crowding-fitted table, ECO missed after hold repair
+     - -59.5 ps
+     - not read
+     - +3.7 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 026
+     - ``l15``
+     - ECO judges setup after hold repair
+     - +29.7 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 027
+     - ``l15_bank``
+     - derived stage margins, sign-off timing
+     - +45.1 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - not run
+     - 227.23 x 88.02 um
+   * - 027
+     - ``l15``
+     - derived stage margins, stopped in the ECO
+     - -63.5 ps (flow)
+     - not read
+     - not read
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 028
+     - ``l15``
+     - on run 027's bank, ECO
+     - -231.8 ps (flow)
+     - not read
+     - +5.2 ps (flow)
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 029
+     - ``l15``
+     - higher repair price, sign-off timing
+     - +35.0 ps
+     - 0
+     - +3.7 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 030
+     - ``l15``
+     - global route stage on run 026's tree, release 1.1 table
+     - -57.9 ps (flow)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 475.20 x 257.04 um
+   * - 031
+     - ``l15``
+     - 150 um longest wire, stopped after global route
+     - -102.1 ps (flow)
+     - not read
+     - +4.8 ps (flow)
+     - 0
+     - not routed
+     - 475.20 x 257.04 um
+   * - 032
+     - ``l15``
+     - setup repair's hold buffers taken out, sign-off timing
+     - +31.1 ps
+     - 0
+     - +1.9 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 033
+     - ``l15_bank``
+     - release 1.1 table, sign-off timing
+     - +35.7 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - not run
+     - 227.23 x 88.02 um
+   * - 033
+     - ``l15``
+     - release 1.1 table, sign-off timing
+     - +40.1 ps
+     - 0
+     - +2.8 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 034
+     - ``l15``
+     - fitted table after global routing only
+     - +5.5 ps (flow)
+     - not read
+     - +5.5 ps (flow)
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 035
+     - ``l15``
+     - as 034, setup repair's hold buffers out, stopped at global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 475.20 x 257.04 um
+   * - 036
+     - ``l15_bank``
+     - record run, sign-off whole, PASS
+     - +35.7 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 036
+     - ``l15``
+     - record run, sign-off whole, PASS
+     - +40.1 ps
+     - 0
+     - +2.8 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

@@ -272,7 +272,7 @@ Logic is built from LVT and RVT cells, and SLVT cells may make up at most 25%
 of the cells of each level. Synthesis reads LVT and RVT only. The layout
 stages bar SLVT unless the level's ``place(slvt_repair)`` allows it, which is
 0 for the bank and 1 for the top. Each stage summary stops the stage when the
-share is above the cap. Run 024 ended with 0% SLVT in the bank and 8.6% at the
+share is above the cap. Run 037 ended with 0% SLVT in the bank and 7.3% at the
 top, none of it in hold buffers.
 
 Wire parasitics
@@ -504,7 +504,7 @@ flow's global-route estimate with the extracted net of the same pins, and
 routed slack at the 200 worst routed endpoints. Nets that a repair after
 global routing split with a buffer keep their name on the driver's stub, so
 the wire check pairs a net only where both sides give it the same pins, by
-instance and pin name. The release run, run 024, gave the figures below.
+instance and pin name. The release run, run 037, gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -515,12 +515,12 @@ instance and pin name. The release run, run 024, gave the figures below.
      - Within 15%
      - Target
    * - ``l15_bank``
-     - 3,687 (1 left out)
-     - 67.2%
+     - 3,693 (2 left out)
+     - 66.7%
      - 90%
    * - ``l15``
-     - 18,700 (112 left out)
-     - 77.2%
+     - 18,570 (115 left out)
+     - 76.4%
      - 90%
 
 The pre-route figures give how much better than routed each stage reads
@@ -538,50 +538,53 @@ The pre-route figures give how much better than routed each stage reads
      - Endpoints over
    * - ``l15_bank``
      - placement
-     - +79.9 ps
-     - +27.4 ps
-     - +17.9 ps
-     - 7
+     - +117.1 ps
+     - +30.2 ps
+     - +21.4 ps
+     - 24
    * -
      - clock tree
-     - +10.9 ps
-     - +5.7 ps
-     - -2.4 ps
+     - +25.1 ps
+     - +14.0 ps
+     - +3.7 ps
      - 0
    * -
      - global route
-     - -14.7 ps
-     - -19.0 ps
-     - -22.6 ps
+     - -15.2 ps
+     - -20.3 ps
+     - -23.5 ps
      - 0
    * - ``l15``
      - placement
-     - +133.0 ps
-     - +70.3 ps
-     - +20.1 ps
-     - 81
+     - +143.6 ps
+     - +75.0 ps
+     - +25.5 ps
+     - 130
    * -
      - clock tree
-     - +146.6 ps
-     - +96.5 ps
-     - +20.2 ps
-     - 52
+     - +172.9 ps
+     - +92.4 ps
+     - +20.9 ps
+     - 63
    * -
      - global route
-     - +139.1 ps
-     - +74.2 ps
-     - +20.2 ps
-     - 53
+     - +139.2 ps
+     - +101.6 ps
+     - +30.1 ps
+     - 72
 
-Neither target is met. In the bank seven endpoints, SRAM and register
-inputs, read up to 80 ps better at placement, and the later stages meet the
-target. At the top 35 of the 200 worst endpoints are read paths from the fill
-SRAMs to the spine fill registers, whose data paths the stages read 80 to
-204 ps better on average than routed: the estimates take the fill bus's dense
-wires in the spine at a fraction of their extracted delay, even with the
-top's slew repair at half the limit at placement. The hold buffers, which
-release 1.0 gave as the top's main cause, are no longer among the causes; the
-tree stage's mean moved from -206.6 ps to +20.2 ps.
+Neither target is met. In the bank register inputs read up to 117 ps better
+at placement, and the tree and global route stages meet the target. At the
+top 34 of the 200 worst endpoints are read paths from the fill SRAMs to the
+spine fill registers, whose data paths the stages read 81 to 205 ps better
+on average than routed: the bus runs as a dense bundle (61% of its wires'
+capacitance couples to neighbours), which the estimates underprice, and the
+routed repairs of limits also spend slack on it. On one such path in run 026
+the first wire cost 35 ps more routed than estimated, and a buffer that the
+ECO's repair of limits put into its last long net with a smaller driver
+cost 130 ps more on a path that still met (runs/026_eco_after_hold.rst).
+Release 1.2 tried estimates with fitted crowding factors and margins
+derived from these gaps; neither is in use (runs 025 to 035).
 
 Clock trees
 ===========
@@ -681,20 +684,20 @@ The measured trees are given below.
      - ``l15_bank``
      - ``l15``
    * - mean clock arrival at the registers, SS
-     - 179 ps at the port registers (run 024)
-     - 427 ps at the port registers (run 024)
+     - 180 ps at the port registers (run 037)
+     - 417 ps at the port registers (run 037)
    * - clock skew and port skew, sign-off
-     - 22.3 ps, 12.3 ps (run 024)
-     - 41.7 ps, 25.6 ps (run 024)
+     - 21.9 ps, 12.3 ps (run 037)
+     - 46.0 ps, 31.4 ps (run 037)
    * - clock pin slew, TT
-     - 35.3 ps (run 024)
-     - 42.4 ps (run 024)
+     - 35.9 ps (run 037)
+     - 41.0 ps (run 037)
    * - insertion from the ``clk`` pin, flat, SS
      -
-     - 481.3 ps (run 024)
+     - 478.6 ps (run 037)
    * - skew over all sinks of both levels, flat, SS
      -
-     - 47.6 ps (run 024)
+     - 51.4 ps (run 037)
 
 Power grid
 ==========
@@ -877,8 +880,8 @@ location. The walk is cut into the clock's chains at their stitched lengths,
 and the chains take the pieces in the order that keeps the wires from and to
 their ports shortest. The old scan wiring and the buffers that served only it
 are removed, and the new order is written to ``4_1_scan_chains.txt``. The
-counts of the release run (run 024) are given below. The top's chains grow
-by 9 mm because the walk follows the tree, not the shortest path.
+counts of the release run (run 037) are given below. The top's chains grow
+by 10 mm because the walk follows the tree, not the shortest path.
 
 .. list-table::
    :header-rows: 1
@@ -892,18 +895,18 @@ by 9 mm because the walk follows the tree, not the shortest path.
    * - hops between leaves
      - 2,168
      - 159
-     - 9,971
-     - 491
+     - 10,068
+     - 553
    * - hop length
      - 14.8 mm
      - 13.2 mm
-     - 38.1 mm
-     - 47.0 mm
+     - 38.0 mm
+     - 47.9 mm
    * - hold buffers on scan paths, routed
      - 481 (release 1.0)
      - 3
      - 6,376 (release 1.0)
-     - 4
+     - 13
 
 The mode ``shift`` runs both clocks at 10 ns with ``scan_en`` and
 ``test_mode`` held at 1, and times every port at 4 ns. In the sign-off's mode

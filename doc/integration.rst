@@ -88,15 +88,16 @@ Clocks
 beside the cluster's clock root. ``pclk`` is asynchronous to ``clk``. Inside
 the block a root buffer stands in the west channel level with the ``clk``
 pin. The insertion delay from the ``clk`` pin to any sink is at most 595 ps
-and the skew over all sinks at most 100 ps. Run 024 measured 481.3 ps and
-47.6 ps at the slow corner, with both levels flat.
+and the skew over all sinks at most 100 ps. Run 037 measured 478.6 ps and
+51.4 ps at the slow corner, with both levels flat.
 
 The port delays of the block are referenced to the mean clock arrival at its
 port registers. The cores and the L2 port must clock their interface
 registers at that latency, within plus or minus 50 ps, so that they fall
-inside the block's skew window. The routed figures of run 024, which replace
-the planned 560 ps, are listed below; the port registers lie within 19 ps of
-the mean at the typical corner and within 26 ps at the slow one.
+inside the block's skew window. The routed figures of run 037, which replace
+the planned 560 ps, are listed below; the port registers lie within 24 ps of
+the mean at the typical corner and within 32 ps at the slow one. Release 1.1
+(run 024) gave 427, 329 and 274 ps.
 
 .. list-table::
    :header-rows: 1
@@ -105,11 +106,11 @@ the mean at the typical corner and within 26 ps at the slow one.
    * - Corner
      - Mean arrival at the port registers
    * - SS
-     - 427 ps
+     - 417 ps
    * - TT
-     - 329 ps
+     - 324 ps
    * - FF
-     - 274 ps
+     - 271 ps
 
 Port timing
 ===========
@@ -281,9 +282,9 @@ The power figures are listed below.
    * - fill SRAMs, 2 x ``fakeram7_64x256``
      - 6 mW each, 12 mW
    * - each partition, workload, TT
-     - 59.0 mW (run 024)
+     - 59.0 mW (run 037)
    * - whole block, workload, TT
-     - 271.7 mW (run 024)
+     - 271.7 mW (run 037)
 
 The SRAM figures are taken as given, not characterized.
 
@@ -337,7 +338,7 @@ The SRAM timing views of the kit are typical only (0.70 V, 25 C), so SRAM
 arcs and their setup and hold checks carry a 10% derate at every corner.
 Every figure that rests on them is an estimate. This covers the SRAM arcs of
 the Liberty models at SS and FF, the paths into and out of the SRAMs (the
-top's hold slack is +4.1 ps at FF in run 024), and the SRAM
+top's hold slack is +2.8 ps at FF in run 037), and the SRAM
 power behind the IR figures.
 
 Scan
@@ -388,28 +389,28 @@ is handed off with those open targets and the weaknesses below. The release
      - Run
    * - wire capacitance after global routing against extraction, nets over
        20 um within 15%
-     - 67.2% (bank), 77.2% (top)
+     - 66.7% (bank), 76.4% (top)
      - 90%
-     - 024
+     - 037
    * - pre-route slack of the 200 worst routed endpoints, better than
        routed, worst at placement, clock tree and global route
-     - bank +79.9, +10.9 and -14.7 ps; top +133.0, +146.6 and +139.1 ps
+     - bank +117.1, +25.1 and -15.2 ps; top +143.6, +172.9 and +139.2 ps
      - 30 ps
-     - 024
+     - 037
    * - hold slack at FF
-     - top +4.1 ps, bank +2.7 ps, at the hold repair's own margin; the SRAM
+     - top +2.8 ps, bank +4.2 ps, at the hold repair's own margin; the SRAM
        checks carry their 10% derate
      - at least 0 ps, met
-     - 024
+     - 037
    * - hold buffers on input ports
-     - 564 at the top, 383 in the bank
+     - 482 at the top, 384 in the bank
      - none set
-     - 024
+     - 037
    * - design rule deck
      - 250 of the top's 1,248 windows and 42 of the bank's 207, a sample,
        not the whole die
      - whole die
-     - 024
+     - 037
 
 The spine grew from the planned 52 um to 81 um so that global routing of the
 top had no overflow (run 005), which makes the die 1.85:1 instead of the

@@ -467,3 +467,21 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um
+   * - 037
+     - ``l15_bank``
+     - release 1.2, sign-off whole, release bars, PASS
+     - +35.7 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 037
+     - ``l15``
+     - release 1.2, sign-off whole, release bars, PASS
+     - +40.1 ps
+     - 0
+     - +2.8 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

@@ -12,9 +12,9 @@ replacement. It is hardened on ASAP7 at 1.1 GHz as a bank partition
 
 The routed bank partition is in [doc/images/l15_bank_routed.png](doc/images/l15_bank_routed.png), generated with the top's picture by `make pictures`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit ebc602a. Run 024 built it from a clean clone with an
+Release 1.2 is commit 03b3262. Run 037 built it from a clean clone with an
 empty build folder, at eight threads, and signed off both levels with the
 release bars (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, then
 `make handoff THREADS=8`):
@@ -22,59 +22,92 @@ release bars (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, then
     SIGNOFF PASS l15_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS l15: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-`make signoff` then ends in error, because two of the project's own checks
-fail (`wire_cap` and `preroute_slack`, listed under Open items). The project
-defines the block as signed off only when `make signoff` passes, so neither
-release is signed off by that definition while those two stand. Release 1.0
-(commit 8634a53, run 020) ended in the same error after SIGNOFF PASS at both
-levels, which its README did not say.
+`make signoff` then ends in error, as it did for releases 1.0 and 1.1,
+because two of the project's own checks fail: `wire_cap` and
+`preroute_slack`, the two correlation targets of the hand-off's done
+condition. The project defines the block as signed off only when `make
+signoff` passes, so release 1.2 is not signed off by that definition either.
+Its aim was those two targets, and it did not reach them.
 
-Release 1.1 changes the flow and the constraints alone; the RTL and the
-testbench are those of release 1.0. The table below compares the two release
-runs (runs/020_release.rst, runs/024_release.rst); the hold buffers are
-counted by `make hold-census`.
+Release 1.2 changes the flow alone; the RTL and the testbench are those of
+release 1.0. The table below compares the release runs of 1.1 and 1.2
+(runs/024_release.rst, runs/037_release.rst); the hold buffers are counted by
+`make hold-census`.
 
-| Figure | Release 1.0 (run 020) | Release 1.1 (run 024) | Target of 1.1 |
-|---|---|---|---|
-| Top hold buffers | 14,651 | 848 | at most 4,900 |
-| Bank hold buffers | 3,253 | 824 | at most 1,600 |
-| SLVT cells among the hold buffers | 2,180 (top) | 0 | none |
-| Top cell area, workload power at TT | 10,376.5 um2, 273.4 mW | 9,104.9 um2, 271.7 mW | both lower |
-| Bank cell area, workload power at TT | 4,595.1 um2, 59.0 mW | 4,395.5 um2, 59.0 mW (58.979 against 58.984) | neither higher |
-| Top hold at FF | +4.1 ps, SRAM checks not derated | +4.1 ps, SRAM checks derated | at least 0 with the derate |
-| Top setup at SS | +18.2 ps | +47.1 ps | at least 0 |
-| Bank setup at SS, hold at FF | +54.2 ps, +11.0 ps | +41.3 ps, +2.7 ps | at least 0 |
-| Top placed cells | 64,060 | 48,099 | |
+| Figure | Release 1.1 (run 024) | Release 1.2 (run 037) | Target of 1.2 | Met |
+|---|---|---|---|---|
+| `wire_cap`, share of nets over 20 um within 15% of extraction | bank 67.2%, top 77.2% | bank 66.7%, top 76.4% | at least 90% | no |
+| `preroute_slack`, worst endpoint over routed at placement, tree, global route | bank +79.9 ps at placement; top +133.0, +146.6, +139.1 ps | bank +117.1, +25.1, -15.2 ps; top +143.6, +172.9, +139.2 ps | at most +30 ps | no |
+| Bank cell area, workload power at TT | 4,395.5 um2, 58.979 mW | 4,387.1 um2, 58.974 mW | at most 2% above 1.1 | yes |
+| Top cell area, workload power at TT | 9,104.9 um2, 271.75 mW | 9,122.8 um2, 271.65 mW | at most 2% above 1.1 | yes (+0.2%, -0.04%) |
+| Hold buffers | bank 824, top 848 | bank 827, top 890 | at most 10% above 1.1 (906, 932) | yes |
+| Hold buffers off the kit's list | bank 30, top 4 (`BUFx4`) | none | none | yes |
+| Every sign-off figure and own check of 1.1 | met | met; the top's hold at FF is thinner (+2.8 ps against +4.1 ps) | still met | yes |
 
-The hold buffers fell for four causes that the census found: the repairs
-now use the kit's hold buffer list alone and pad only the ends that miss
-their margin, the tree stage no longer times the registers behind clock
-gates as ideal clocks, and the scan chains are ordered again along the clock
-tree. The layout flow and the design review (doc/flow.rst,
-doc/design_review.rst, Hold buffer review) give the details. Every figure
-below comes from run 024; `runs/signoff.csv` holds the sign-off's, recorded
-by run 023, which run 024 matched figure for figure.
+What release 1.2 changed and found:
+
+* **The estimate error, by cause.** `flow/setup/rc_error_split.py` splits
+  each compared net's error after global routing into a length part and a
+  per-um part (runs/025_crowding_fit.rst). The global route's lengths are
+  right for 95% (bank) and 96% (top) of the nets; the capacitance per um is
+  not, and it follows each net's coupling (correlation +0.84 and +0.82 with
+  the extraction's coupling share).
+* **Crowding factors.** The layout tool prices each um after global routing
+  between a lone and a crowded wire, and every table before took its own
+  factors (0.682 and 1.636) unseen. `make layer-rc-fit` now fits a lone and
+  a crowded capacitance per layer. Fitted to run 024 and measured on run
+  025, it brought `wire_cap` to 72.7% and 78.4%, not 90%: nets of equal
+  crowding still spread by about 20%. With it the top's global route stage
+  padded misses that no other stage saw, and the top's hold buffers rose to
+  between 1,107 and 1,852 (runs 026 to 035), so it is not in use. The table
+  in use is release 1.1's, its factors written out.
+* **The flow's own extraction.** The routed stages, the ECO and the bank's
+  timing views now use the layout tool's older extraction engine, which
+  reads net capacitance 5.0% (bank) and 7.4% (top) above the sign-off's on
+  the median, against 9.2% and 8.3%; the tool's forecast from the kit's
+  rules came out further from the sign-off than the table (doc/flow.rst,
+  Wire parasitics).
+* **Hold buffers off the list.** The setup repair ends with a hold pass of
+  its own that takes any buffer; that pass put the 30 `BUFx4` into release
+  1.1's bank. Its cells are now moved onto the list's `BUFx2` after every
+  setup repair, and `make hold-census` counts the hold buffers by cell.
+* **The ECO after its hold repair.** The hold repair's reroute took a net of
+  `u_axi_ar` the long way round in run 025 (setup -114.3 ps, unseen). The
+  ECO now extracts again after it and repairs setup and limits where they
+  miss.
+* **Stage margins.** Margins derived by level from the stage gaps met the
+  bank's tree and global route stages, but the top built on that bank ended
+  at -231.8 ps (runs 027 and 028); both levels keep one set.
+* **The fill bus.** It still leads the top's pre-route gap at global routing
+  (34 of the 200 worst endpoints, +76.5 ps on the mean). No layout change of
+  the bus was tried: it runs beside the fill SRAMs, where global routing
+  reported a demand of up to 131% of the tracks (design review, K6).
+
+The design review's correlation review (doc/design_review.rst, K1 to K6)
+lists each fault with its fix and run. Every figure below comes from run 037;
+`runs/signoff.csv` holds the sign-off's, recorded by run 036, which run 037
+matched figure for figure.
 
 | Target | Limit | `l15_bank` | `l15` | Met |
 |---|---|---|---|---|
-| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +41.3 ps | +47.1 ps | yes |
-| Hold slack at FF, 8 ps uncertainty, SRAM checks derated 10% | at least 0 | +2.7 ps | +4.1 ps | yes |
-| Setup slack in shift, 10 ns, `scan_en` timed as data | at least 0 | +4.69 ns | +531.9 ps | yes |
-| Flat timing, both netlists with each copy's parasitics, func and shift | setup and hold at least 0 | | +41.2 ps setup (SS), +3.3 ps hold (FF); `scan_en` reaches all 42,765 scan enables | yes |
-| Clock insertion from the corner pin, flat | at most 595 ps | | 481.3 ps (SS) | yes |
-| Clock skew over all sinks, flat | at most 100 ps | | 47.6 ps (SS) | yes |
-| Port register skew about the mean, SS | at most 45.45 ps | 12.3 ps | 25.6 ps | yes |
-| Clock slew at register pins, TT | at most 60 ps | 35.3 ps | 42.4 ps | yes |
-| SLVT share of cells | at most 25% | 0% | 8.6% | yes |
-| Partition utilization (cells, taps and macros over the core) | 53%, 50 to 56% accepted | 54.1% | | yes |
-| Plain channels at the top | at most 12 um | | 10.4 um west and centre, 11.0 and 2.0 um at the fill SRAMs; wider gaps hold 15 to 25% logic | yes |
+| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +35.7 ps | +40.1 ps | yes |
+| Hold slack at FF, 8 ps uncertainty, SRAM checks derated 10% | at least 0 | +4.2 ps | +2.8 ps | yes |
+| Setup slack in shift, 10 ns, `scan_en` timed as data | at least 0 | +4.68 ns | +534.4 ps | yes |
+| Flat timing, both netlists with each copy's parasitics, func and shift | setup and hold at least 0 | | +35.7 ps setup (SS), +4.8 ps hold (FF); `scan_en` reaches all 42,765 scan enables | yes |
+| Clock insertion from the corner pin, flat | at most 595 ps | | 478.6 ps (SS) | yes |
+| Clock skew over all sinks, flat | at most 100 ps | | 51.4 ps (SS) | yes |
+| Port register skew about the mean, SS | at most 45.45 ps | 12.3 ps | 31.4 ps | yes |
+| Clock slew at register pins, TT | at most 60 ps | 35.9 ps | 41.0 ps | yes |
+| SLVT share of cells | at most 25% | 0% | 7.3% | yes |
+| Partition utilization (cells, taps and macros over the core) | 53%, 50 to 56% accepted | 54.0% | | yes |
+| Plain channels at the top | at most 12 um | | 10.4 um west and centre, 11.0 and 2.0 um at the fill SRAMs; wider gaps hold 15 to 26% logic | yes |
 | Die area | at most 122,150 um2 | | 122,145 um2 | yes |
 | Static IR drop, each rail, from the chip's bumps | 0.6% + 2.4% = 3% | 0.46% | 1.62% VDD, 1.89% VSS | yes (sum 2.08%, 2.35%) |
 | Hit latency, pin to pin | at most 8 cycles | 6 | 6 | yes |
 | Sustained hits over all banks | at least 4.0 a cycle | 4.000 | 4.000 | yes |
 | Sustained line fills | at least 0.5 a cycle | 0.500 | 0.500 | yes |
-| Wire capacitance after global route within 15% of extraction | 90% of nets over 20 um | 67.2% | 77.2% | no |
-| Pre-route slack of the 200 worst endpoints against routed, worst / 90th percentile at placement, tree, global route | at most 30 ps better | +79.9 / +27.4, +10.9 / +5.7, -14.7 / -19.0 ps (7 endpoints over at placement) | +133.0 / +70.3, +146.6 / +96.5, +139.1 / +74.2 ps | no |
+| Wire capacitance after global route within 15% of extraction | 90% of nets over 20 um | 66.7% | 76.4% | no |
+| Pre-route slack of the 200 worst endpoints against routed, worst / 90th percentile at placement, tree, global route | at most 30 ps better | +117.1 / +30.2, +25.1 / +14.0, -15.2 / -20.3 ps (24 endpoints over at placement) | +143.6 / +75.0, +172.9 / +92.4, +139.2 / +101.6 ps | no |
 | Scan chains flush a pattern | every chain | 4 chains | 21 chains with the banks' | yes |
 | Control outputs known after reset, four-state netlist | no X | | none unknown | yes |
 | DRC and LVS | clean | clean (deck on 42 of 207 windows) | clean (deck on 250 of 1,248 windows) | yes |
@@ -83,19 +116,28 @@ by run 023, which run 024 matched figure for figure.
 
 The die is 475.2 by 257.04 um (ratio 1.85:1), with partitions of 227.2 by
 88.0 um placed 2x2 around an 81 um spine. Total power on the workload is
-271.7 mW at the typical corner, 59.0 mW of it in each partition. SRAM figures
-rest on typical-only timing views and are estimates. A fill reaches the cores
-9 cycles after its last AXI beat.
+271.65 mW at the typical corner, 58.97 mW of it in each partition. SRAM
+figures rest on typical-only timing views and are estimates. A fill reaches
+the cores 9 cycles after its last AXI beat.
 
 ### Open items
 
-| Item | Figure in run 024 | Cause |
+| Item | Figure in run 037 | Cause |
 |---|---|---|
-| Wire capacitance after global routing (`signoff/pending`) | 67.2% (bank) and 77.2% (top) of nets within 15%, against 90% | The layer table is fitted to the sign-off's extraction, which spreads nets of one length and layer by about 25% with their neighbours' coupling; no per-layer table follows that (runs 011 to 015, three attempts). The check no longer pairs nets that a routed repair split (112 at the top), which had made the five worst pairs of release 1.0. |
-| Pre-route slack (`signoff/pending`) | bank +79.9 ps at placement (7 endpoints over); top +133.0, +146.6 and +139.1 ps (81, 52 and 53 endpoints over) | At the top the fill bus from the fill SRAMs to the spine fill registers: the estimates read its dense wires in the spine at a fraction of their extracted delay (35 of the 200 worst endpoints, +80.6 ps on average at global route). The hold buffers, the cause that release 1.0's records gave, are gone. A fourth attempt, slew repair at placement to half the limit, took the top from +165.5, +219.9 and +200.8 ps. In the bank the SRAM and register inputs read 18 ps better at placement on average. |
-| Hold buffers on input ports | 564 at the top (377 on the AXI R channel), 383 in the bank (343 on `fill_data`) | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited; three ways of clocking those registers earlier were tried and not kept (runs/021_hold_buffers.rst). |
-| Thin hold margins | top +4.1 ps, bank +2.7 ps at FF | Hold repair pads to its own margin and no further. |
+| Wire capacitance after global routing (`signoff/pending`) | 66.7% (bank) and 76.4% (top) of nets within 15%, against 90% | The global route's lengths are right; the capacitance per um follows each net's coupling to its neighbours. A table fitted with crowding factors on the global route's usage came nearer (72.7% and 78.4%), but nets of equal crowding still spread by about 20%, and that table made the top's global route stage pad misses that no other stage saw, so it is not in use (runs 025 to 035, fourth attempt). The check does not pair nets that a routed repair split (115 at the top). |
+| Pre-route slack (`signoff/pending`) | bank +117.1 ps at placement (24 endpoints over); top +143.6, +172.9 and +139.2 ps (130, 63 and 72 endpoints over) | At the top the fill bus from the fill SRAMs to the spine fill registers leads at global routing (34 endpoints, +76.5 ps on the mean): a dense bundle whose coupling the estimates underprice, and on which the routed repairs also spend slack for limits (runs/026_eco_after_hold.rst). Margins derived from the gaps (fifth attempt) met the bank's later stages but broke the top (runs 027, 028). No layout change of the bus was tried. |
+| Hold buffers on input ports | 482 at the top (324 on the AXI R channel), 384 in the bank (342 on `fill_data`) | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited (runs/021_hold_buffers.rst). |
+| Thin hold margins | top +2.8 ps, bank +4.2 ps at FF | Hold repair pads to its own margin and no further; the top's fell from +4.1 ps in release 1.1. |
+| Fragile top | the top's setup after the ECO fell to -231.8 ps on a bank whose views moved by a few ps (run 028) | The output paths of `u_rsp_net`'s port registers in the middle of the spine and the last net into `u_axi_ar.ar` in the fill region are long; how far the repairs close them depends on small changes. |
 | Sampled design rule deck | 250 of the top's 1,248 windows, 42 of the bank's 207 | The sign-off's deck samples the windows of a die; `--seed` draws others. |
+
+## Release 1.1
+
+Release 1.1 is commit ebc602a, built and signed off by run 024 with the same
+commands (runs/024_release.rst). It cut the hold buffers from 14,651 to 848
+at the top and from 3,253 to 824 in the bank, derated the SRAMs' setup and
+hold checks, and ordered the scan chains along the clock tree. It stays
+buildable from its commit.
 
 ## Release 1.0
 
@@ -107,20 +149,23 @@ commands (runs/020_release.rst). It stays buildable from its commit.
 Closed: both levels are routed to GDS and signed off by `signoff` in modes
 `func` and `shift` at the SS, TT and FF corners, with the release bars, from
 one clean clone of the release commit, with the SRAMs' setup and hold checks
-derated. The hold buffers are repaired at their causes and counted by class
-and stage. The east end of the spine is laid out from its data flow, and no
-plain channel is wider than 12 um. `scan_en` is timed as data in `shift` at
-both levels and held low in `func`. The layer RC table is fitted to the
-sign-off's extraction (`make layer-rc-fit`), and each stage reports its slack
-against its own margin, with clock estimates before the tree (Specification,
-Stage margins). `make handoff` builds every view for the chip from a clean
-checkout (doc/integration.rst), and the flow is described as a hand-off in
+derated. The hold buffers are repaired at their causes, drawn from the kit's
+list alone, and counted by class, stage and cell. The east end of the spine
+is laid out from its data flow, and no plain channel is wider than 12 um.
+`scan_en` is timed as data in `shift` at both levels and held low in `func`.
+The layer RC table is fitted to the sign-off's extraction (`make
+layer-rc-fit`, which can fit crowding factors), its crowding factors are
+written out, and each stage reports its slack against its own margin, with
+clock estimates before the tree (Specification, Stage margins). `make
+handoff` builds every view for the chip from a clean checkout
+(doc/integration.rst), and the flow is described as a hand-off in
 doc/flow.rst.
 
 Open: the two correlation targets above stand in `signoff/pending`, so
 `make signoff` ends in error and the block is not signed off by the
-project's own definition. The input ports keep hold buffers, and the hold
-margins at FF are the repair's own. The sign-off's deck checks a sample of
+project's own definition. The input ports keep hold buffers, the hold
+margins at FF are the repair's own, and the top's closure is sensitive to
+small changes of the bank's views. The sign-off's deck checks a sample of
 the windows of each level.
 
 The RTL and the testbench are frozen at release 1.0; the testbench is
@@ -130,9 +175,9 @@ mutant of both draws at both levels but one of the bank's, which is proved
 equivalent. CI runs these checks, the bank flow through global placement
 with its layout check, the equivalence of the placed bank netlist with its
 RTL, the early constraint checks and the own checks' broken cases, in
-16.7 minutes on a clean clone of the release commit, run beside the
-release run. The protocol models (`make model`, outside CI) were not run
-again for this release.
+17 minutes on a clean clone of commit ea0e27a, whose flow is the release's
+but for its layer table. The protocol models (`make model`, outside CI) were
+not run again for this release.
 
 ## Using the repository
 
@@ -144,8 +189,8 @@ again for this release.
 | `make bank`, `make top-placed` | the bank, and both levels, through placement |
 | `make signoff` | both levels to GDS, the sign-off of each, and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with a manifest |
-| `make hold-census` | the hold buffers of both routed levels by class, interface and stage, with their slack before repair |
-| `make layer-rc-fit RC_SOURCE=RUN` | the layer RC table, fitted to the sign-off's extraction of both routed levels |
+| `make hold-census` | the hold buffers of both routed levels by class, interface, stage and cell, with their slack before repair |
+| `make layer-rc-fit RC_SOURCE=RUN` | the layer RC table with crowding factors, fitted to the sign-off's extraction of both routed levels; `RC_FIT_WIRES=1` fits the values before global routing too |
 
 The sign-off command `signoff` is a tool that the project needs, with
 Verilator, OpenROAD, OpenSTA, KLayout and Rumur. The synthesis, placement and

@@ -404,9 +404,11 @@ older engines 5.0% and 7.4%, with the 10th to 90th percentile narrowed from
 1.03-1.17 to 1.02-1.09 in the bank (run 025). The flow uses the older engine.
 The remaining gap is on the side of caution for setup: the routed repairs
 buy about 5 to 7% of wire capacitance that the sign-off does not see, which
-is part of why the final stage read setup 7 ps (bank) and 14 ps (top) below
-the sign-off in run 025. For hold it is the other way round, which the ECO's 5 ps hold margin
-covers.
+is part of why the final stage read setup 4.9 ps (bank) and 29.4 ps (top)
+below the sign-off in run 037. For hold it is the other way round: the final
+stage read hold at the fast corner 1.8 ps (bank) and 5.4 ps (top) better
+than the sign-off, about the ECO's 5 ps hold margin, so the top's hold at
+sign-off (+2.8 ps) rests on the 8.2 ps that the flow left.
 
 Stage margins
 =============

@@ -127,7 +127,7 @@ the cores 9 cycles after its last AXI beat.
 | Wire capacitance after global routing (`signoff/pending`) | 66.7% (bank) and 76.4% (top) of nets within 15%, against 90% | The global route's lengths are right; the capacitance per um follows each net's coupling to its neighbours. A table fitted with crowding factors on the global route's usage came nearer (72.7% and 78.4%), but nets of equal crowding still spread by about 20%, and that table made the top's global route stage pad misses that no other stage saw, so it is not in use (runs 025 to 035, fourth attempt). The check does not pair nets that a routed repair split (115 at the top). |
 | Pre-route slack (`signoff/pending`) | bank +117.1 ps at placement (24 endpoints over); top +143.6, +172.9 and +139.2 ps (130, 63 and 72 endpoints over) | At the top the fill bus from the fill SRAMs to the spine fill registers leads at global routing (34 endpoints, +76.5 ps on the mean): a dense bundle whose coupling the estimates underprice, and on which the routed repairs also spend slack for limits (runs/026_eco_after_hold.rst). Margins derived from the gaps (fifth attempt) met the bank's later stages but broke the top (runs 027, 028). No layout change of the bus was tried. |
 | Hold buffers on input ports | 482 at the top (324 on the AXI R channel), 384 in the bank (342 on `fill_data`) | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited (runs/021_hold_buffers.rst). |
-| Thin hold margins | top +2.8 ps, bank +4.2 ps at FF | Hold repair pads to its own margin and no further; the top's fell from +4.1 ps in release 1.1. |
+| Thin hold margins | top +2.8 ps, bank +4.2 ps at FF | Hold repair pads to its own margin and no further; the top's fell from +4.1 ps in release 1.1. The final stage read the top's hold 5.4 ps better than the sign-off, a little more than the ECO's 5 ps hold margin, which was set when the gap was 3.4 ps. |
 | Fragile top | the top's setup after the ECO fell to -231.8 ps on a bank whose views moved by a few ps (run 028) | The output paths of `u_rsp_net`'s port registers in the middle of the spine and the last net into `u_axi_ar.ar` in the fill region are long; how far the repairs close them depends on small changes. |
 | Sampled design rule deck | 250 of the top's 1,248 windows, 42 of the bank's 207 | The sign-off's deck samples the windows of a die; `--seed` draws others. |
 

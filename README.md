@@ -175,9 +175,9 @@ mutant of both draws at both levels but one of the bank's, which is proved
 equivalent. CI runs these checks, the bank flow through global placement
 with its layout check, the equivalence of the placed bank netlist with its
 RTL, the early constraint checks and the own checks' broken cases, in
-17 minutes on a clean clone of commit ea0e27a, whose flow is the release's
-but for its layer table. The protocol models (`make model`, outside CI) were
-not run again for this release.
+15.5 minutes on a clean clone of commit 5702fe6, which holds the release's
+flow; the commits after it change documents only. The protocol models
+(`make model`, outside CI) were not run again for this release.
 
 ## Using the repository
 

@@ -98,6 +98,33 @@ proc count_wiring_faults {} {
     check_wiring
 }
 
+# Nets that close a ring of wire get their wiring destroyed and routed again;
+# returns the faults that remain. The router's own mending (finish_route)
+# left a ring on a clock leaf of the top in place.
+proc mend_rings {} {
+    with_output_to_variable listing { check_wiring -verbose }
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^Loop (\S+)} $listing] {
+        lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {![llength $names]} {
+        return [check_wiring]
+    }
+    puts "rings of wire on [llength $names] nets, routed again: [join $names {, }]"
+    global_route -start_incremental
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "mend_rings: no net $name"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route
+    return [check_wiring]
+}
+
 # ----------------------------------------------------------------------------
 # Wire values
 # ----------------------------------------------------------------------------

@@ -60,7 +60,15 @@ foreach {name x y orientation} $bank_plan {
 # u_fill0 is centred under the chunk 2 and 3 fill pins of banks 1 and 3, whose
 # spine registers take the strips above and below it. No partition pin lies
 # over u_fill1, so it stands on bank 3's keep-out and leaves a single strip
-# for the region. The pins of both face the channel between them.
+# for the region. The pins of u_fill1 face west, into the channel between
+# the two. The pins of u_fill0 face west too, towards the spine fill
+# registers: facing the channel, its 256 read data wires first crossed the
+# SRAM westward on M6, 145 to 164 of them on the 180 tracks of a 12.3 um
+# band, and its reads to banks 0 and 2 made 21 of the top's 200 worst
+# endpoints, which the estimates read up to 205 ps too fast. Facing west, its
+# write data, address and enables cross the SRAM instead, from the channel;
+# the worst setup slack into its pins was then +216.8 ps at sign-off, against
+# +171.8 ps facing the channel (run 038).
 set fill_master [[ord::get_db] findMaster fakeram7_64x256]
 set fill_width  [expr {double([$fill_master getWidth]) / $dbu}]
 set fill_height [expr {double([$fill_master getHeight]) / $dbu}]
@@ -70,7 +78,7 @@ set centre_y    [expr {$spine_low + ($spine - $fill_height) / 2}]
 set flush_y     [expr {$spine_low + $floorplan(halo)}]
 
 set fill_plan [list \
-    [macro_instance fakeram7_64x256 {u_fill0\M}]   $fill_west   $centre_y   MY \
+    [macro_instance fakeram7_64x256 {u_fill0\M}]   $fill_west   $centre_y   R0 \
     [macro_instance fakeram7_64x256 {u_fill1\M}]   $fill_east   $flush_y    R0 ]
 foreach {name x y orientation} $fill_plan {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation

@@ -11,6 +11,15 @@ open_stage 5_3_eco
 set reports $build/reports
 file mkdir $reports
 
+# The incremental routes of the ECO can close a ring of wire on a net (two
+# on a clock leaf of the top beside the west-facing u_fill0, run 038), which
+# the final stage refuses. Such nets are routed again here.
+set faults [count_wiring_faults]
+if {$faults > 0} {
+    set left [mend_rings]
+    puts "fill: $faults wiring faults, $left after routing their nets again"
+}
+
 # Every Vt brings its own fillers, so each gap takes the implant of its
 # neighbours.
 filler_placement $kit(fillers)

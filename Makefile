@@ -83,6 +83,12 @@ signoff: signoff-l15 own-checks
 pictures:
 	LEVEL=l15 STAGE=6_final RESOLUTION=0.4 IMAGE=doc/images/l15_routed.png $(VIEWER) flow/scripts/image.tcl
 	LEVEL=l15_bank STAGE=6_final RESOLUTION=0.2 IMAGE=doc/images/l15_bank_routed.png $(VIEWER) flow/scripts/image.tcl
+	LEVEL=l15 STAGE=6_final RESOLUTION=0.2 AREA="300 85 475.2 172" IMAGE=doc/images/l15_east_end.png \
+	    $(VIEWER) flow/scripts/image.tcl
+	$(or $(PYTHON),python3) -B flow/scripts/congestion_map.py --def build/l15/5_1_global_route.def \
+	    --guide build/l15/5_1_global_route.guide --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	    --lef build/l15_bank/views/l15_bank.lef --window 10.368 88.02 475.2 169.02 --scale 2 \
+	    --out doc/images/l15_spine_congestion.png
 
 # ----------------------------------------------------------------------------
 # Hold buffers of the routed levels

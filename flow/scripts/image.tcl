@@ -25,7 +25,13 @@ if {[info exists ::env(RESOLUTION)]} {
     set resolution [expr {$level eq "l15" ? 0.15 : 0.1}]
 }
 
-save_image -resolution $resolution \
+# AREA (x0 y0 x1 y1 in um) draws a part of the layout only.
+set area {}
+if {[info exists ::env(AREA)]} {
+    set area [list -area $::env(AREA)]
+}
+
+save_image -resolution $resolution {*}$area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \

@@ -9,7 +9,12 @@
 # setup margins from the gap between each stage and the routed slack of the
 # worst endpoints. The ECO keeps 5 ps of hold, because the sign-off's
 # extraction read hold at the fast corner up to 3.4 ps worse than the
-# router's on the top's SRAM inputs.
+# router's on the top's SRAM inputs. The ECO repairs slew to 90% of each
+# limit: at 80% its extraction, which reads capacitance 5 to 7% above the
+# sign-off's, found 144 nets of the top over it, and their repair split each
+# net with a buffer and cut its driver down to x1, which cost a fill bus path
+# 170 ps of the slack that global routing had read; at 90% it found 39, and
+# the sign-off passed the limits at both levels (run 038).
 
 #            stage          setup   hold   slew   cap
 set margins {
@@ -17,7 +22,7 @@ set margins {
              clock_tree      50     10     15     10
              global_route    10      5     10     10
              route            5      0      5      5
-             eco              5      5     20     10
+             eco              5      5     10     10
 }
 
 foreach {stage setup hold slew cap} $margins {

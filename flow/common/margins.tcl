@@ -12,9 +12,9 @@
 # router's on the top's SRAM inputs. The ECO repairs slew to 90% of each
 # limit: at 80% its extraction, which reads capacitance 5 to 7% above the
 # sign-off's, found 144 nets of the top over it, and their repair split each
-# net with a buffer and cut its driver down to x1, which cost a fill bus path
-# 170 ps of the slack that global routing had read; at 90% it found 39, and
-# the sign-off passed the limits at both levels (run 038).
+# net with a buffer and cut its driver down to x1, which made one fill bus
+# path's data path 172 ps longer than global routing had read it; at 90% it
+# found 39, and the sign-off passed the limits at both levels (run 038).
 
 #            stage          setup   hold   slew   cap
 set margins {

@@ -3,19 +3,19 @@ l15,bench_fills_per_cycle,0.5
 l15,bench_fills_per_cycle_one_chunk,0.5
 l15,bench_hit_latency_cycles,6
 l15,bench_hits_per_cycle,4
-l15,cell_area_um2,9122.82
+l15,cell_area_um2,9119.12
 l15,core_area_um2,57608.5
 l15,die_area_um2,122145
 l15,excepted_endpoints,15496
 l15,exceptions,9
-l15,hold_slack_ns,0.002838
+l15,hold_slack_ns,0.004477
 l15,max_delays_ns,0.909
 l15,period_ns,0.909
-l15,power_mw,271.652
-l15,setup_slack_ns,0.040145
+l15,power_mw,271.749
+l15,setup_slack_ns,0.03486
 l15,synth_cells,36767
 l15,timed_endpoints,83909
-l15,wire_length_um,1.26745e+06
+l15,wire_length_um,1.28236e+06
 l15_bank,bench_fills_per_cycle,0.5
 l15_bank,bench_fills_per_cycle_one_chunk,0.5
 l15_bank,bench_hit_latency_cycles,6

@@ -156,8 +156,8 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - ``l15``
      - stopped at fill, 25 router markers
      - not reached
-     - 
-     - 
+     -
+     -
      - 0
      - 25 (router)
      - 475.20 x 257.04 um
@@ -183,7 +183,7 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - ``l15``
      - routed, tree margin 30 ps
      - -4.6 ps (flow)
-     - 
+     -
      - +5.3 ps (flow)
      - 0
      - 0 (router)
@@ -482,6 +482,78 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - +40.1 ps
      - 0
      - +2.8 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um
+   * - 038
+     - ``l15``
+     - trial A, ``u_fill0`` facing west, sign-off of parasitics, slack and limits, PASS
+     - +34.8 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 038
+     - ``l15``
+     - trial B, A with the fill bus at twice the spacing, same sign-off, PASS
+     - +15.7 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 038
+     - ``l15``
+     - trial C, A with slew margin 20% at global route, stopped in the final stage
+     -
+     -
+     -
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 038
+     - ``l15``
+     - trial D, A with the ECO's slew at 90%, same sign-off, PASS
+     - +34.9 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 038
+     - ``l15_bank``
+     - record run, sign-off whole, PASS
+     - +35.7 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 038
+     - ``l15``
+     - record run, sign-off whole, PASS
+     - +34.9 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um
+   * - 039
+     - ``l15_bank``
+     - release 1.2.1, sign-off whole, release bars, PASS
+     - +35.7 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 039
+     - ``l15``
+     - release 1.2.1, sign-off whole, release bars, PASS
+     - +34.9 ps
+     - 0
+     - +4.5 ps
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um

@@ -500,9 +500,26 @@ error by cause (run 025) and the runs after it found the faults below.
        as a dense bundle (61% of their capacitance is coupling), and the
        routed stages also spend slack on them for limits.
      - serious
-     - None in this release, and no layout change of the bus was tried.
-       The bus runs through the most crowded part of the die, beside the
-       fill SRAMs, where global routing reported a demand of up to 131% of
-       the tracks (run 026); wider spacing or fewer layers for its 1,115
-       nets would add to that demand. Left open.
-     - run 026; ``preroute_slack`` of the release run
+     - Release 1.2.1: ``u_fill0`` faces west, toward the spine fill
+       registers, so that its 256 read data wires no longer cross the SRAM
+       in a 12.3 um band before their first repeater (Specification, Die).
+       In the trial the bus fell from 34 to 7 of the 200 worst routed
+       endpoints. Twice the spacing for the bus's 1,654 nets took it out of
+       them altogether, but cost 24 ps of the top's setup and 1.1% of its
+       cell area, and crowded the spine; not kept. The pre-route target
+       stays open for the other classes (K7 and the release run).
+     - run 038; ``preroute_slack`` of the release run
+   * - K7
+     - The ECO repaired slew to 80% of each limit on its own extraction,
+       which reads capacitance 5 to 7% above the sign-off's. At the top it
+       found 144 nets over that, and its repair split each with a buffer and
+       cut the driver to x1: on one fill bus path the data path came out
+       172 ps longer than at global routing, on a path that still met
+       setup.
+     - serious
+     - The ECO repairs slew to 90% of the limit (39 nets of the top, none of
+       the bank in the trial); the sign-off's limits passed at both levels.
+       A wider slew margin at global routing did not move these repairs
+       earlier, since the estimate does not see these nets' slew (run 038,
+       trial C).
+     - run 038; ``electrical`` and ``preroute_slack`` of the release run

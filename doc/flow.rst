@@ -272,7 +272,7 @@ Logic is built from LVT and RVT cells, and SLVT cells may make up at most 25%
 of the cells of each level. Synthesis reads LVT and RVT only. The layout
 stages bar SLVT unless the level's ``place(slvt_repair)`` allows it, which is
 0 for the bank and 1 for the top. Each stage summary stops the stage when the
-share is above the cap. Run 037 ended with 0% SLVT in the bank and 7.3% at the
+share is above the cap. Run 039 ended with 0% SLVT in the bank and 7.5% at the
 top, none of it in hold buffers.
 
 Wire parasitics
@@ -404,11 +404,11 @@ older engines 5.0% and 7.4%, with the 10th to 90th percentile narrowed from
 1.03-1.17 to 1.02-1.09 in the bank (run 025). The flow uses the older engine.
 The remaining gap is on the side of caution for setup: the routed repairs
 buy about 5 to 7% of wire capacitance that the sign-off does not see, which
-is part of why the final stage read setup 4.9 ps (bank) and 29.4 ps (top)
-below the sign-off in run 037. For hold it is the other way round: the final
-stage read hold at the fast corner 1.8 ps (bank) and 5.4 ps (top) better
-than the sign-off, about the ECO's 5 ps hold margin, so the top's hold at
-sign-off (+2.8 ps) rests on the 8.2 ps that the flow left.
+is part of why the final stage read setup 4.9 ps (bank) and 24.2 ps (top)
+below the sign-off in run 039. For hold the bank's final stage read the
+fast corner 1.8 ps better than the sign-off, within the ECO's 5 ps hold
+margin; the top's read it 4.2 ps worse (+0.3 ps against +4.5 ps), where
+release 1.2's read it 5.4 ps better.
 
 Stage margins
 =============
@@ -459,8 +459,15 @@ both levels keep the margins above.
    * - ``eco``
      - 5
      - 5
-     - 20
      - 10
+     - 10
+
+The ECO repairs slew to 90% of each limit on its own extraction, which
+reads capacitance 5 to 7% above the sign-off's. At 80% it found 144 nets of
+the top over the margin, and its repair split each with a buffer and cut
+the driver to x1, which made one fill bus path's data path 172 ps longer
+than global routing had read it; at 90% it repairs 39 nets of the top, and
+the sign-off's limits still pass (run 038).
 
 At the top the placement repairs slew to half the limit instead of 80%. The
 placement estimate reads the fill bus's wires in the spine 1.4 to 2.4 times
@@ -506,7 +513,7 @@ flow's global-route estimate with the extracted net of the same pins, and
 routed slack at the 200 worst routed endpoints. Nets that a repair after
 global routing split with a buffer keep their name on the driver's stub, so
 the wire check pairs a net only where both sides give it the same pins, by
-instance and pin name. The release run, run 037, gave the figures below.
+instance and pin name. The release run, run 039, gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +528,8 @@ instance and pin name. The release run, run 037, gave the figures below.
      - 66.7%
      - 90%
    * - ``l15``
-     - 18,570 (115 left out)
-     - 76.4%
+     - 19,272 (73 left out)
+     - 77.8%
      - 90%
 
 The pre-route figures give how much better than routed each stage reads
@@ -558,35 +565,37 @@ The pre-route figures give how much better than routed each stage reads
      - 0
    * - ``l15``
      - placement
-     - +143.6 ps
-     - +75.0 ps
-     - +25.5 ps
-     - 130
+     - +140.8 ps
+     - +79.4 ps
+     - +49.1 ps
+     - 158
    * -
      - clock tree
-     - +172.9 ps
-     - +92.4 ps
-     - +20.9 ps
-     - 63
+     - +206.1 ps
+     - +53.1 ps
+     - +20.6 ps
+     - 62
    * -
      - global route
-     - +139.2 ps
-     - +101.6 ps
-     - +30.1 ps
-     - 72
+     - +156.5 ps
+     - +44.3 ps
+     - +13.4 ps
+     - 73
 
 Neither target is met. In the bank register inputs read up to 117 ps better
 at placement, and the tree and global route stages meet the target. At the
-top 34 of the 200 worst endpoints are read paths from the fill SRAMs to the
-spine fill registers, whose data paths the stages read 81 to 205 ps better
-on average than routed: the bus runs as a dense bundle (61% of its wires'
-capacitance couples to neighbours), which the estimates underprice, and the
-routed repairs of limits also spend slack on it. On one such path in run 026
-the first wire cost 35 ps more routed than estimated, and a buffer that the
-ECO's repair of limits put into its last long net with a smaller driver
-cost 130 ps more on a path that still met (runs/026_eco_after_hold.rst).
-Release 1.2 tried estimates with fitted crowding factors and margins
-derived from these gaps; neither is in use (runs 025 to 035).
+top the partition class leads by count at every stage (99 of the 200
+endpoints; +53.1 ps on the mean at placement, +29.4 ps at global routing).
+The fill bus, from the fill SRAMs to the spine fill registers, led until
+release 1.2 (34 endpoints, data paths read 81 to 205 ps better than
+routed): its wires ran as a dense bundle (61% of their capacitance coupling)
+that the estimates underprice, and ``u_fill0``'s half crossed the SRAM on
+M6 before its first repeater. Release 1.2.1 turned ``u_fill0`` to face the
+spine and narrowed the ECO's slew margin, whose repair had split fill bus
+nets and cut their drivers to x1 (run 038); 4 fill bus endpoints remain,
+with the largest gaps (+144.6 ps on the mean at global routing). Release
+1.2 tried estimates with fitted crowding factors and margins derived from
+these gaps; neither is in use (runs 025 to 035).
 
 Clock trees
 ===========
@@ -686,20 +695,20 @@ The measured trees are given below.
      - ``l15_bank``
      - ``l15``
    * - mean clock arrival at the registers, SS
-     - 180 ps at the port registers (run 037)
-     - 417 ps at the port registers (run 037)
+     - 180 ps at the port registers (run 039)
+     - 413 ps at the port registers (run 039)
    * - clock skew and port skew, sign-off
-     - 21.9 ps, 12.3 ps (run 037)
-     - 46.0 ps, 31.4 ps (run 037)
+     - 21.9 ps, 12.3 ps (run 039)
+     - 38.1 ps, 25.2 ps (run 039)
    * - clock pin slew, TT
-     - 35.9 ps (run 037)
-     - 41.0 ps (run 037)
+     - 35.9 ps (run 039)
+     - 41.1 ps (run 039)
    * - insertion from the ``clk`` pin, flat, SS
      -
-     - 478.6 ps (run 037)
+     - 468.4 ps (run 039)
    * - skew over all sinks of both levels, flat, SS
      -
-     - 51.4 ps (run 037)
+     - 58.5 ps (run 039)
 
 Power grid
 ==========
@@ -882,8 +891,8 @@ location. The walk is cut into the clock's chains at their stitched lengths,
 and the chains take the pieces in the order that keeps the wires from and to
 their ports shortest. The old scan wiring and the buffers that served only it
 are removed, and the new order is written to ``4_1_scan_chains.txt``. The
-counts of the release run (run 037) are given below. The top's chains grow
-by 10 mm because the walk follows the tree, not the shortest path.
+counts of the release run (run 039) are given below. The top's chains grow
+by 1.2 mm because the walk follows the tree, not the shortest path.
 
 .. list-table::
    :header-rows: 1
@@ -897,18 +906,18 @@ by 10 mm because the walk follows the tree, not the shortest path.
    * - hops between leaves
      - 2,168
      - 159
-     - 10,068
-     - 553
+     - 9,967
+     - 484
    * - hop length
      - 14.8 mm
      - 13.2 mm
-     - 38.0 mm
-     - 47.9 mm
+     - 43.8 mm
+     - 45.1 mm
    * - hold buffers on scan paths, routed
      - 481 (release 1.0)
      - 3
      - 6,376 (release 1.0)
-     - 13
+     - 3
 
 The mode ``shift`` runs both clocks at 10 ns with ``scan_en`` and
 ``test_mode`` held at 1, and times every port at 4 ns. In the sign-off's mode
@@ -943,8 +952,12 @@ repairs the limits that it then shows, routes the touched nets again and
 reads the constraints anew. It ends with the router's own check, a count of
 wiring faults and a legal-placement check.
 
-The fill stage places fillers and decaps of every Vt in each row gap and
-joins them to the supplies. It stops if the router's check finds a violation,
+The fill stage first routes again any net on which the ECO's incremental
+route closed a ring of wire, which the final stage refuses: its wiring is
+destroyed and the net routed anew (two rings on a clock leaf of the top in
+run 038's first trial; the router's own mending left one of them). It then
+places fillers and decaps of every Vt in each row gap and joins them to the
+supplies. It stops if the router's check finds a violation,
 because the decaps' M1 must keep clear of the routed wires.
 
 The final stage checks placement, both supply nets, wiring and the router's

@@ -88,16 +88,17 @@ Clocks
 beside the cluster's clock root. ``pclk`` is asynchronous to ``clk``. Inside
 the block a root buffer stands in the west channel level with the ``clk``
 pin. The insertion delay from the ``clk`` pin to any sink is at most 595 ps
-and the skew over all sinks at most 100 ps. Run 037 measured 478.6 ps and
-51.4 ps at the slow corner, with both levels flat.
+and the skew over all sinks at most 100 ps. Run 039 measured 468.4 ps and
+58.5 ps at the slow corner, with both levels flat.
 
 The port delays of the block are referenced to the mean clock arrival at its
 port registers. The cores and the L2 port must clock their interface
 registers at that latency, within plus or minus 50 ps, so that they fall
-inside the block's skew window. The routed figures of run 037, which replace
-the planned 560 ps, are listed below; the port registers lie within 24 ps of
-the mean at the typical corner and within 32 ps at the slow one. Release 1.1
-(run 024) gave 427, 329 and 274 ps.
+inside the block's skew window. The routed figures of run 039, which replace
+the planned 560 ps, are listed below; the port registers lie within 17 ps of
+the mean at the typical corner and within 25 ps at the slow one. Release 1.2
+(run 037) gave 417, 324 and 271 ps, release 1.1 (run 024) 427, 329 and
+274 ps.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +107,11 @@ the mean at the typical corner and within 32 ps at the slow one. Release 1.1
    * - Corner
      - Mean arrival at the port registers
    * - SS
-     - 417 ps
+     - 413 ps
    * - TT
-     - 324 ps
+     - 320 ps
    * - FF
-     - 271 ps
+     - 267 ps
 
 Port timing
 ===========
@@ -282,9 +283,9 @@ The power figures are listed below.
    * - fill SRAMs, 2 x ``fakeram7_64x256``
      - 6 mW each, 12 mW
    * - each partition, workload, TT
-     - 59.0 mW (run 037)
+     - 59.0 mW (run 039)
    * - whole block, workload, TT
-     - 271.7 mW (run 037)
+     - 271.7 mW (run 039)
 
 The SRAM figures are taken as given, not characterized.
 
@@ -338,7 +339,7 @@ The SRAM timing views of the kit are typical only (0.70 V, 25 C), so SRAM
 arcs and their setup and hold checks carry a 10% derate at every corner.
 Every figure that rests on them is an estimate. This covers the SRAM arcs of
 the Liberty models at SS and FF, the paths into and out of the SRAMs (the
-top's hold slack is +2.8 ps at FF in run 037), and the SRAM
+top's hold slack is +4.5 ps at FF in run 039), and the SRAM
 power behind the IR figures.
 
 Scan

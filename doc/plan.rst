@@ -817,8 +817,12 @@ east of them. The fill SRAMs are therefore placed as follows.
 * ``u_fill1`` stands against the east edge and on the keep-out of bank 3,
   because no pin needs the strip below it. The strip above it is the
   placement region ``fill_axi``, beside the L2 pins.
-* The pins of the two SRAMs face each other across a channel, which also
-  holds the read data register slice.
+* The pins of both SRAMs face west: those of ``u_fill1`` into the channel
+  between the two, which also holds the read data register slice, and those
+  of ``u_fill0`` into the spine, toward the spine fill registers. Facing the
+  channel, as up to release 1.2, ``u_fill0``'s read data crossed the SRAM
+  before its first repeater, and its reads to banks 0 and 2 made 21 of the
+  top's 200 worst routed endpoints (run 038).
 
 The region ``fill_axi`` holds beat 1, the slot state of the 64 slots and the
 AR output register. Because the placer keeps every other cell out of a
@@ -867,13 +871,16 @@ from the synthesized netlist, with every flop at the size of its scan twin.
 
 Signals cross the fill SRAMs on M5 to M7, above their obstructions. Each SRAM
 has 731 M6 tracks east-west and 692 M5 and 519 M7 tracks north-south, less
-the straps. The 512-bit fill bus leaves the channel westward on M6 over
-``u_fill0`` and through its strips, and the 335 L2 pins reach the channel on
-M6 over ``u_fill1``. The placer draws about a fifth of the chunk 2 and 3
+the straps. The half of the fill bus from ``u_fill1`` leaves the channel
+westward on M6 over ``u_fill0`` and through its strips, the half from
+``u_fill0`` leaves its west edge into the spine, ``u_fill0``'s write data,
+address and enables cross it from the channel, and the 335 L2 pins reach
+the channel on M6 over ``u_fill1``. The placer draws about a fifth of the chunk 2 and 3
 registers into the other bank's strip, and their wires cross ``u_fill0`` on
 M5 and M7, which at the middle of the SRAM use 234 of 587 and 157 of 399
-free tracks. The 256 read data pins of ``u_fill0`` lie in a band of 12.3 um,
-whose 180 free M6 tracks carry 145 to 164 fill bus wires westward.
+free tracks (release 1.2). The 256 read data pins of ``u_fill0`` lie in a
+band of 12.3 um, whose 180 free M6 tracks carried 145 to 164 fill bus wires
+westward while the SRAM faced east.
 
 The regions of the die are listed below.
 
@@ -926,8 +933,8 @@ The regions of the die are listed below.
    * - ``u_fill0``
      - 397.7, 105.12
      - 33.25 x 46.8
-     - MY
-     - centred in the spine, facing east
+     - R0
+     - centred in the spine, facing west
    * - ``u_fill1``
      - 441.95, 90.02
      - 33.25 x 46.8

@@ -12,9 +12,9 @@ replacement. It is hardened on ASAP7 at 1.1 GHz as a bank partition
 
 The routed bank partition is in [doc/images/l15_bank_routed.png](doc/images/l15_bank_routed.png), generated with the top's picture by `make pictures`.
 
-## Release 1.2
+## Release 1.2.1
 
-Release 1.2 is commit 03b3262. Run 037 built it from a clean clone with an
+Release 1.2.1 is commit cc4a99e. Run 039 built it from a clean clone with an
 empty build folder, at eight threads, and signed off both levels with the
 release bars (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, then
 `make handoff THREADS=8`):
@@ -22,27 +22,124 @@ release bars (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, then
     SIGNOFF PASS l15_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS l15: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-`make signoff` then ends in error, as it did for releases 1.0 and 1.1,
+`make signoff` then ends in error, as it did for releases 1.0 to 1.2,
 because two of the project's own checks fail: `wire_cap` and
 `preroute_slack`, the two correlation targets of the hand-off's done
 condition. The project defines the block as signed off only when `make
-signoff` passes, so release 1.2 is not signed off by that definition either.
-Its aim was those two targets, and it did not reach them.
+signoff` passes, so release 1.2.1 is not signed off by that definition
+either.
 
-Release 1.2 changes the flow alone; the RTL and the testbench are those of
-release 1.0. The table below compares the release runs of 1.1 and 1.2
-(runs/024_release.rst, runs/037_release.rst); the hold buffers are counted by
-`make hold-census`.
+Release 1.2.1 is release 1.2 with the layout change of the fill bus that
+release 1.2 did not try, and a narrower slew margin in the ECO
+(runs/038_fill_sram_west.rst); the RTL and the testbench are those of
+release 1.0.
 
-| Figure | Release 1.1 (run 024) | Release 1.2 (run 037) | Target of 1.2 | Met |
+* **`u_fill0` faces west.** Its 256 read data pins faced the channel between
+  the fill SRAMs, so the read data crossed the SRAM on M6 in a band of
+  12.3 um before the first repeater, and its reads to banks 0 and 2 made 21
+  of the top's 200 worst routed endpoints. Facing west, they meet the spine
+  directly; the fill bus falls from 34 to 4 of the 200 worst endpoints, and
+  the top's gap at global routing from +30.1 to +13.4 ps on the mean and
+  from +101.6 to +44.3 ps at the 90th percentile. Twice the spacing for the
+  bus took it out of the 200 altogether, but cost 24 ps of setup and 1.1%
+  of area, and is not used.
+* **The ECO repairs slew to 90% of each limit, not 80%.** On its own
+  extraction, 5 to 7% above the sign-off's, the 80% margin found 144 nets
+  of the top, and the repair split each with a buffer and cut its driver to
+  x1, which made one fill bus path 172 ps slower than global routing had
+  read it. Now 39 nets; the sign-off's limits pass at both levels.
+* **Rings of wire.** The fill stage routes again any net on which the ECO's
+  incremental route closed a ring of wire, which the final stage refuses.
+
+The congestion map of the spine's east-west tracks after global routing is
+in [doc/images/l15_spine_congestion.png](doc/images/l15_spine_congestion.png)
+and the east end in [doc/images/l15_east_end.png](doc/images/l15_east_end.png)
+(`make pictures`; release 1.2's in `runs/images`).
+
+The table below compares the release runs of 1.1, 1.2 and 1.2.1 against the
+targets of release 1.2 (runs/024_release.rst, runs/037_release.rst,
+runs/039_release.rst); the hold buffers are counted by `make hold-census`.
+
+| Figure | Release 1.1 (run 024) | Release 1.2 (run 037) | Release 1.2.1 (run 039) | Target | Met by 1.2.1 |
+|---|---|---|---|---|---|
+| `wire_cap`, share of nets over 20 um within 15% of extraction | bank 67.2%, top 77.2% | bank 66.7%, top 76.4% | bank 66.7%, top 77.8% | at least 90% | no |
+| `preroute_slack`, worst endpoint over routed at placement, tree, global route | bank +79.9 ps at placement; top +133.0, +146.6, +139.1 ps | bank +117.1, +25.1, -15.2 ps; top +143.6, +172.9, +139.2 ps | bank +117.1, +25.1, -15.2 ps; top +140.8, +206.1, +156.5 ps | at most +30 ps | no |
+| Fill bus endpoints among the top's 200 worst | | 34 | 4 | | |
+| Bank cell area, workload power at TT | 4,395.5 um2, 58.979 mW | 4,387.1 um2, 58.974 mW | 4,387.1 um2, 58.974 mW | at most 2% above 1.1 | yes |
+| Top cell area, workload power at TT | 9,104.9 um2, 271.75 mW | 9,122.8 um2, 271.65 mW | 9,119.1 um2, 271.75 mW | at most 2% above 1.1 | yes (+0.2%, 0.0%) |
+| Hold buffers | bank 824, top 848 | bank 827, top 890 | bank 827, top 1,090 | at most 10% above 1.1 (906, 932) | no: top 1,090 |
+| Hold buffers off the kit's list | bank 30, top 4 (`BUFx4`) | none | none | none | yes |
+| Every sign-off figure and own check of 1.1 | met | met | met; top setup +34.9 ps, hold +4.5 ps | still met | yes |
+
+Release 1.2.1 misses the bound on the top's hold buffers, which release 1.2
+met: global routing of the new layout opens at -6.0 ps of hold at FF, where
+release 1.2's opened at +8.8 ps, and the stage puts in 412 hold buffers
+(release 1.2: 6), most of them on the AXI read data inputs into the read
+data slice, whose capture clock now comes 7 ps later against the port's
+reference. Integration sees no change from it: cell area and power are
+those of release 1.2 within 0.1%, and every sign-off figure is met. Release
+1.2 stays buildable from its commit for whoever weighs the count.
+
+### Figures of release 1.2.1
+
+Every figure below comes from run 039; `runs/signoff.csv` holds the
+sign-off's, recorded by run 038, which run 039 matched figure for figure.
+
+| Target | Limit | `l15_bank` | `l15` | Met |
 |---|---|---|---|---|
-| `wire_cap`, share of nets over 20 um within 15% of extraction | bank 67.2%, top 77.2% | bank 66.7%, top 76.4% | at least 90% | no |
-| `preroute_slack`, worst endpoint over routed at placement, tree, global route | bank +79.9 ps at placement; top +133.0, +146.6, +139.1 ps | bank +117.1, +25.1, -15.2 ps; top +143.6, +172.9, +139.2 ps | at most +30 ps | no |
-| Bank cell area, workload power at TT | 4,395.5 um2, 58.979 mW | 4,387.1 um2, 58.974 mW | at most 2% above 1.1 | yes |
-| Top cell area, workload power at TT | 9,104.9 um2, 271.75 mW | 9,122.8 um2, 271.65 mW | at most 2% above 1.1 | yes (+0.2%, -0.04%) |
-| Hold buffers | bank 824, top 848 | bank 827, top 890 | at most 10% above 1.1 (906, 932) | yes |
-| Hold buffers off the kit's list | bank 30, top 4 (`BUFx4`) | none | none | yes |
-| Every sign-off figure and own check of 1.1 | met | met; the top's hold at FF is thinner (+2.8 ps against +4.1 ps) | still met | yes |
+| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +35.7 ps | +34.9 ps | yes |
+| Hold slack at FF, 8 ps uncertainty, SRAM checks derated 10% | at least 0 | +4.2 ps | +4.5 ps | yes |
+| Setup slack in shift, 10 ns, `scan_en` timed as data | at least 0 | +4.68 ns | +534.4 ps | yes |
+| Flat timing, both netlists with each copy's parasitics, func and shift | setup and hold at least 0 | | +35.7 ps setup (SS), +4.3 ps hold (FF); `scan_en` reaches all 42,765 scan enables | yes |
+| Clock insertion from the corner pin, flat | at most 595 ps | | 468.4 ps (SS) | yes |
+| Clock skew over all sinks, flat | at most 100 ps | | 58.5 ps (SS) | yes |
+| Port register skew about the mean, SS | at most 45.45 ps | 12.3 ps | 24.8 ps | yes |
+| Clock slew at register pins, TT | at most 60 ps | 35.9 ps | 41.1 ps | yes |
+| SLVT share of cells | at most 25% | 0% | 7.5% | yes |
+| Partition utilization (cells, taps and macros over the core) | 53%, 50 to 56% accepted | 54.0% | | yes |
+| Plain channels at the top | at most 12 um | | 10.4 um west and centre, 11.0 and 2.0 um at the fill SRAMs; wider gaps hold 15 to 26% logic | yes |
+| Die area | at most 122,150 um2 | | 122,145 um2 | yes |
+| Static IR drop, each rail, from the chip's bumps | 0.6% + 2.4% = 3% | 0.46% | 1.62% VDD, 1.89% VSS | yes (sum 2.08%, 2.35%) |
+| Hit latency, pin to pin | at most 8 cycles | 6 | 6 | yes |
+| Sustained hits over all banks | at least 4.0 a cycle | 4.000 | 4.000 | yes |
+| Sustained line fills | at least 0.5 a cycle | 0.500 | 0.500 | yes |
+| Wire capacitance after global route within 15% of extraction | 90% of nets over 20 um | 66.7% | 77.8% | no |
+| Pre-route slack of the 200 worst endpoints against routed, worst / 90th percentile at placement, tree, global route | at most 30 ps better | +117.1 / +30.2, +25.1 / +14.0, -15.2 / -20.3 ps (24 endpoints over at placement) | +140.8 / +79.4, +206.1 / +53.1, +156.5 / +44.3 ps (158, 62 and 73 endpoints over) | no |
+| Scan chains flush a pattern | every chain | 4 chains | 21 chains with the banks' | yes |
+| Control outputs known after reset, four-state netlist | no X | | none unknown | yes |
+| DRC and LVS | clean | clean (deck on 42 of 207 windows) | clean (deck on 250 of 1,248 windows) | yes |
+| Router violations | none | 0 | 0 | yes |
+| Synthesized cells | planned 23,000 and 16,000 | 23,349 | 36,767 (own) | top over its estimate |
+
+The die is 475.2 by 257.04 um (ratio 1.85:1), with partitions of 227.2 by
+88.0 um placed 2x2 around an 81 um spine. Total power on the workload is
+271.65 mW at the typical corner, 58.97 mW of it in each partition. SRAM
+figures rest on typical-only timing views and are estimates. A fill reaches
+the cores 9 cycles after its last AXI beat.
+
+The die is 475.2 by 257.04 um (ratio 1.85:1), with partitions of 227.2 by
+88.0 um placed 2x2 around an 81 um spine. Total power on the workload is
+271.75 mW at the typical corner, 58.97 mW of it in each partition. SRAM
+figures rest on typical-only timing views and are estimates. A fill reaches
+the cores 9 cycles after its last AXI beat.
+
+### Open items
+
+| Item | Figure in run 039 | Cause |
+|---|---|---|
+| Wire capacitance after global routing (`signoff/pending`) | 66.7% (bank) and 77.8% (top) of nets within 15%, against 90% | The global route's lengths are right; the capacitance per um follows each net's coupling to its neighbours. A table fitted with crowding factors on the global route's usage came nearer (72.7% and 78.4%), but nets of equal crowding still spread by about 20%, and that table made the top's global route stage pad misses that no other stage saw, so it is not in use (runs 025 to 035, fourth attempt). The check does not pair nets that a routed repair split (73 at the top). |
+| Pre-route slack (`signoff/pending`) | bank +117.1 ps at placement (24 endpoints over); top +140.8, +206.1 and +156.5 ps (158, 62 and 73 endpoints over) | The fill bus no longer leads (4 endpoints, run 038); the partition class now leads by count at every top stage (99 endpoints, +53.1 ps on the mean at placement and +29.4 ps at global routing), and the 4 fill bus endpoints left keep the largest gaps. Margins derived from the gaps met the bank's later stages but broke the top (runs 027, 028). |
+| Top hold buffers over the bound | 1,090 against at most 932 (release 1.2: 890) | The top's global route stage opens at -6.0 ps of hold at FF on the layout with `u_fill0` facing west and puts in 412 hold buffers, mostly on the AXI read data inputs; where its clock routes lose the 15 ps against the tree stage was not found (run 038). |
+| Hold buffers on input ports | 723 at the top (481 on the AXI R channel), 384 in the bank (342 on `fill_data`) | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited (runs/021_hold_buffers.rst). |
+| Thin hold margins | top +4.5 ps, bank +4.2 ps at FF | Hold repair pads to its own margin and no further. The top's final stage now reads hold 4.2 ps worse than the sign-off (release 1.2: 5.4 ps better). |
+| Fragile top | the top's setup after the ECO fell to -231.8 ps on a bank whose views moved by a few ps (run 028) | The output paths of `u_rsp_net`'s port registers in the middle of the spine and the last net into `u_axi_ar.ar` in the fill region are long; how far the repairs close them depends on small changes. |
+| Sampled design rule deck | 250 of the top's 1,248 windows, 42 of the bank's 207 | The sign-off's deck samples the windows of a die; `--seed` draws others. |
+
+## Release 1.2
+
+Release 1.2 is commit 03b3262, built and signed off by run 037 with the same
+commands (runs/037_release.rst). It changed the flow alone, aiming at the
+two correlation targets, and reached neither.
 
 What release 1.2 changed and found:
 
@@ -78,58 +175,12 @@ What release 1.2 changed and found:
 * **Stage margins.** Margins derived by level from the stage gaps met the
   bank's tree and global route stages, but the top built on that bank ended
   at -231.8 ps (runs 027 and 028); both levels keep one set.
-* **The fill bus.** It still leads the top's pre-route gap at global routing
-  (34 of the 200 worst endpoints, +76.5 ps on the mean). No layout change of
-  the bus was tried: it runs beside the fill SRAMs, where global routing
-  reported a demand of up to 131% of the tracks (design review, K6).
+* **The fill bus.** It still led the top's pre-route gap at global routing
+  (34 of the 200 worst endpoints, +76.5 ps on the mean); release 1.2 tried
+  no layout change of it (release 1.2.1 did).
 
-The design review's correlation review (doc/design_review.rst, K1 to K6)
-lists each fault with its fix and run. Every figure below comes from run 037;
-`runs/signoff.csv` holds the sign-off's, recorded by run 036, which run 037
-matched figure for figure.
-
-| Target | Limit | `l15_bank` | `l15` | Met |
-|---|---|---|---|---|
-| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +35.7 ps | +40.1 ps | yes |
-| Hold slack at FF, 8 ps uncertainty, SRAM checks derated 10% | at least 0 | +4.2 ps | +2.8 ps | yes |
-| Setup slack in shift, 10 ns, `scan_en` timed as data | at least 0 | +4.68 ns | +534.4 ps | yes |
-| Flat timing, both netlists with each copy's parasitics, func and shift | setup and hold at least 0 | | +35.7 ps setup (SS), +4.8 ps hold (FF); `scan_en` reaches all 42,765 scan enables | yes |
-| Clock insertion from the corner pin, flat | at most 595 ps | | 478.6 ps (SS) | yes |
-| Clock skew over all sinks, flat | at most 100 ps | | 51.4 ps (SS) | yes |
-| Port register skew about the mean, SS | at most 45.45 ps | 12.3 ps | 31.4 ps | yes |
-| Clock slew at register pins, TT | at most 60 ps | 35.9 ps | 41.0 ps | yes |
-| SLVT share of cells | at most 25% | 0% | 7.3% | yes |
-| Partition utilization (cells, taps and macros over the core) | 53%, 50 to 56% accepted | 54.0% | | yes |
-| Plain channels at the top | at most 12 um | | 10.4 um west and centre, 11.0 and 2.0 um at the fill SRAMs; wider gaps hold 15 to 26% logic | yes |
-| Die area | at most 122,150 um2 | | 122,145 um2 | yes |
-| Static IR drop, each rail, from the chip's bumps | 0.6% + 2.4% = 3% | 0.46% | 1.62% VDD, 1.89% VSS | yes (sum 2.08%, 2.35%) |
-| Hit latency, pin to pin | at most 8 cycles | 6 | 6 | yes |
-| Sustained hits over all banks | at least 4.0 a cycle | 4.000 | 4.000 | yes |
-| Sustained line fills | at least 0.5 a cycle | 0.500 | 0.500 | yes |
-| Wire capacitance after global route within 15% of extraction | 90% of nets over 20 um | 66.7% | 76.4% | no |
-| Pre-route slack of the 200 worst endpoints against routed, worst / 90th percentile at placement, tree, global route | at most 30 ps better | +117.1 / +30.2, +25.1 / +14.0, -15.2 / -20.3 ps (24 endpoints over at placement) | +143.6 / +75.0, +172.9 / +92.4, +139.2 / +101.6 ps | no |
-| Scan chains flush a pattern | every chain | 4 chains | 21 chains with the banks' | yes |
-| Control outputs known after reset, four-state netlist | no X | | none unknown | yes |
-| DRC and LVS | clean | clean (deck on 42 of 207 windows) | clean (deck on 250 of 1,248 windows) | yes |
-| Router violations | none | 0 | 0 | yes |
-| Synthesized cells | planned 23,000 and 16,000 | 23,349 | 36,767 (own) | top over its estimate |
-
-The die is 475.2 by 257.04 um (ratio 1.85:1), with partitions of 227.2 by
-88.0 um placed 2x2 around an 81 um spine. Total power on the workload is
-271.65 mW at the typical corner, 58.97 mW of it in each partition. SRAM
-figures rest on typical-only timing views and are estimates. A fill reaches
-the cores 9 cycles after its last AXI beat.
-
-### Open items
-
-| Item | Figure in run 037 | Cause |
-|---|---|---|
-| Wire capacitance after global routing (`signoff/pending`) | 66.7% (bank) and 76.4% (top) of nets within 15%, against 90% | The global route's lengths are right; the capacitance per um follows each net's coupling to its neighbours. A table fitted with crowding factors on the global route's usage came nearer (72.7% and 78.4%), but nets of equal crowding still spread by about 20%, and that table made the top's global route stage pad misses that no other stage saw, so it is not in use (runs 025 to 035, fourth attempt). The check does not pair nets that a routed repair split (115 at the top). |
-| Pre-route slack (`signoff/pending`) | bank +117.1 ps at placement (24 endpoints over); top +143.6, +172.9 and +139.2 ps (130, 63 and 72 endpoints over) | At the top the fill bus from the fill SRAMs to the spine fill registers leads at global routing (34 endpoints, +76.5 ps on the mean): a dense bundle whose coupling the estimates underprice, and on which the routed repairs also spend slack for limits (runs/026_eco_after_hold.rst). Margins derived from the gaps (fifth attempt) met the bank's later stages but broke the top (runs 027, 028). No layout change of the bus was tried. |
-| Hold buffers on input ports | 482 at the top (324 on the AXI R channel), 384 in the bank (342 on `fill_data`) | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited (runs/021_hold_buffers.rst). |
-| Thin hold margins | top +2.8 ps, bank +4.2 ps at FF | Hold repair pads to its own margin and no further; the top's fell from +4.1 ps in release 1.1. The final stage read the top's hold 5.4 ps better than the sign-off, a little more than the ECO's 5 ps hold margin, which was set when the gap was 3.4 ps. |
-| Fragile top | the top's setup after the ECO fell to -231.8 ps on a bank whose views moved by a few ps (run 028) | The output paths of `u_rsp_net`'s port registers in the middle of the spine and the last net into `u_axi_ar.ar` in the fill region are long; how far the repairs close them depends on small changes. |
-| Sampled design rule deck | 250 of the top's 1,248 windows, 42 of the bank's 207 | The sign-off's deck samples the windows of a die; `--seed` draws others. |
+The design review's correlation review (doc/design_review.rst, K1 to K7)
+lists each fault with its fix and run.
 
 ## Release 1.1
 
@@ -151,7 +202,9 @@ Closed: both levels are routed to GDS and signed off by `signoff` in modes
 one clean clone of the release commit, with the SRAMs' setup and hold checks
 derated. The hold buffers are repaired at their causes, drawn from the kit's
 list alone, and counted by class, stage and cell. The east end of the spine
-is laid out from its data flow, and no plain channel is wider than 12 um.
+is laid out from its data flow, both fill SRAMs facing west, and no plain
+channel is wider than 12 um; the fill bus no longer leads the top's
+pre-route gap.
 `scan_en` is timed as data in `shift` at both levels and held low in `func`.
 The layer RC table is fitted to the sign-off's extraction (`make
 layer-rc-fit`, which can fit crowding factors), its crowding factors are
@@ -163,9 +216,10 @@ doc/flow.rst.
 
 Open: the two correlation targets above stand in `signoff/pending`, so
 `make signoff` ends in error and the block is not signed off by the
-project's own definition. The input ports keep hold buffers, the hold
-margins at FF are the repair's own, and the top's closure is sensitive to
-small changes of the bank's views. The sign-off's deck checks a sample of
+project's own definition. The top's hold buffers (1,090) exceed release
+1.2's bound of 932, the input ports keep hold buffers, the hold margins at
+FF are the repair's own, and the top's closure is sensitive to small
+changes of the bank's views. The sign-off's deck checks a sample of
 the windows of each level.
 
 The RTL and the testbench are frozen at release 1.0; the testbench is
@@ -175,8 +229,8 @@ mutant of both draws at both levels but one of the bank's, which is proved
 equivalent. CI runs these checks, the bank flow through global placement
 with its layout check, the equivalence of the placed bank netlist with its
 RTL, the early constraint checks and the own checks' broken cases, in
-15.5 minutes on a clean clone of commit 5702fe6, which holds the release's
-flow; the commits after it change documents only. The protocol models
+14.2 minutes on a clean clone of commit cc4a99e, the release commit; the
+commits after it change documents only. The protocol models
 (`make model`, outside CI) were not run again for this release.
 
 ## Using the repository

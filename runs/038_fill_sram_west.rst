@@ -186,6 +186,21 @@ hold at FF (run 037: +8.8 ps) and -56.4 ps of setup (run 037: -39.0 ps),
 against +10.1 ps and +8.8 ps at the end of the tree stage; its log shows
 four rounds of hold buffers (148, 43, 44 and 177). At the padded pins of
 the AXI R channel the hold census gives a median capture minus launch
-clock of 44.4 ps, against 37.1 ps in run 037. Where the global routes of the east end's clock
-branches lose those 15 ps against the tree's estimate was not found in this
-run.
+clock of 44.4 ps, against 37.1 ps in run 037.
+
+A reading of the stage databases after the release (``openroad`` on the
+tree and global route stages' netlists and fast-corner SPEF files, run 038's
+build against run 037's) places the loss in the global route's estimate of
+the east end's clock branches. In a session that repeats the stage's first
+global route and estimate on the tree stage's database, the worst hold end
+is ``axi_rdata[36]`` into ``u_fill_buf.r_skid_data[36]``, behind the
+skid register's clock gate in the channel. Its late clock arrival less the
+early arrival of ``u_regs.counter[30]``, the register whose clock the port
+delays count from, is 39.5 ps after the tree in both runs, and 54.5 ps in
+the global route stage's saved estimate against 45.8 ps in run 037: from the
+tree to global routing
+the skid register's clock grows by 29.9 ps (run 037: 26.1 ps) and the
+reference's by 14.9 ps (run 037: 20.1 ps). Why the estimate prices the
+channel's clock wires higher in the new layout, where the band over
+``u_fill0`` that carries its write data and ``u_fill1``'s read data stands at
+80 to 100% of its tracks, was not traced further.

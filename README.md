@@ -129,7 +129,7 @@ the cores 9 cycles after its last AXI beat.
 |---|---|---|
 | Wire capacitance after global routing (`signoff/pending`) | 66.7% (bank) and 77.8% (top) of nets within 15%, against 90% | The global route's lengths are right; the capacitance per um follows each net's coupling to its neighbours. A table fitted with crowding factors on the global route's usage came nearer (72.7% and 78.4%), but nets of equal crowding still spread by about 20%, and that table made the top's global route stage pad misses that no other stage saw, so it is not in use (runs 025 to 035, fourth attempt). The check does not pair nets that a routed repair split (73 at the top). |
 | Pre-route slack (`signoff/pending`) | bank +117.1 ps at placement (24 endpoints over); top +140.8, +206.1 and +156.5 ps (158, 62 and 73 endpoints over) | The fill bus no longer leads (4 endpoints, run 038); the partition class now leads by count at every top stage (99 endpoints, +53.1 ps on the mean at placement and +29.4 ps at global routing), and the 4 fill bus endpoints left keep the largest gaps. Margins derived from the gaps met the bank's later stages but broke the top (runs 027, 028). |
-| Top hold buffers over the bound | 1,090 against at most 932 (release 1.2: 890) | The top's global route stage opens at -6.0 ps of hold at FF on the layout with `u_fill0` facing west and puts in 412 hold buffers, mostly on the AXI read data inputs; where its clock routes lose the 15 ps against the tree stage was not found (run 038). |
+| Top hold buffers over the bound | 1,090 against at most 932 (release 1.2: 890) | The top's global route stage opens at -6.0 ps of hold at FF on the layout with `u_fill0` facing west and puts in 412 hold buffers, mostly on the AXI read data inputs into the read data slice: from the tree to global routing the estimate of their capture clock in the channel grows by 30 ps and that of the port delays' reference register by 15 ps (release 1.2: 26 and 20 ps). Why the channel's clock wires are priced higher was not traced (run 038). |
 | Hold buffers on input ports | 723 at the top (481 on the AXI R channel), 384 in the bank (342 on `fill_data`) | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited (runs/021_hold_buffers.rst). |
 | Thin hold margins | top +4.5 ps, bank +4.2 ps at FF | Hold repair pads to its own margin and no further. The top's final stage now reads hold 4.2 ps worse than the sign-off (release 1.2: 5.4 ps better). |
 | Fragile top | the top's setup after the ECO fell to -231.8 ps on a bank whose views moved by a few ps (run 028) | The output paths of `u_rsp_net`'s port registers in the middle of the spine and the last net into `u_axi_ar.ar` in the fill region are long; how far the repairs close them depends on small changes. |

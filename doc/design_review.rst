@@ -503,11 +503,15 @@ error by cause (run 025) and the runs after it found the faults below.
      - Release 1.2.1: ``u_fill0`` faces west, toward the spine fill
        registers, so that its 256 read data wires no longer cross the SRAM
        in a 12.3 um band before their first repeater (Specification, Die).
-       In the trial the bus fell from 34 to 7 of the 200 worst routed
-       endpoints. Twice the spacing for the bus's 1,654 nets took it out of
-       them altogether, but cost 24 ps of the top's setup and 1.1% of its
-       cell area, and crowded the spine; not kept. The pre-route target
-       stays open for the other classes (K7 and the release run).
+       The bus fell from 34 to 7 of the 200 worst routed endpoints in the
+       trial, and to 4 with K7's fix (run 039). Twice the spacing for the
+       bus's 1,654 nets took it out of them altogether, but cost 24 ps of
+       the top's setup and 1.1% of its cell area, and crowded the spine;
+       not kept. The pre-route target
+       stays open for the other classes, and the top's hold buffers rose
+       from 890 to 1,090, over the bound of 932: the global route stage
+       prices the channel's clock branches higher on the new layout (run
+       038). Left open.
      - run 038; ``preroute_slack`` of the release run
    * - K7
      - The ECO repaired slew to 80% of each limit on its own extraction,

@@ -24,16 +24,25 @@ create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period  [get_ports pclk]
 
 # The layout adds each stage's margin to the setup uncertainty, and before
-# the tree gives the ideal clocks their planned arrivals and skew. The
-# partitions' views already hold their own tree, so their clock pins get the
-# top's share alone. The sign-off sets none of this.
+# the tree gives the ideal clocks their planned arrivals and skew. An ideal
+# latency at a partition's clock pin is the latency to the partition's
+# registers, from which the timers take the view's own tree, so the pin gets
+# the top's share plus that tree. The sign-off sets none of this.
 set stage_margin [expr {[info exists ::stage_margin] ? $::stage_margin : 0}]
 set tree_skew    0
 if {[info exists ::clock_estimate_now] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
     set tree_skew [dict get $::clock_estimate_now skew]
     set_clock_latency [dict get $::clock_estimate_now registers] [get_clocks {clk pclk}]
+    # A latency set on a gate's clock pin reaches the registers behind the
+    # gate unchanged, so every register's clock pin gets the registers' own
+    # first, and the gates' pins theirs after it.
+    set_clock_latency [dict get $::clock_estimate_now registers] [all_registers -clock_pins]
     set_clock_latency -clock clk [dict get $::clock_estimate_now gates] [get_pins -hierarchical *u_cell/CLK]
-    set_clock_latency -clock clk [dict get $::clock_estimate_now partitions] [get_pins u_bank*/clk]
+    set partition_share [dict get $::clock_estimate_now partitions]
+    set_clock_latency -clock clk -max [expr {$partition_share + [dict get $::clock_estimate_now partition_tree_late]}] \
+        [get_pins u_bank*/clk]
+    set_clock_latency -clock clk -min [expr {$partition_share + [dict get $::clock_estimate_now partition_tree_early]}] \
+        [get_pins u_bank*/clk]
 }
 set_clock_uncertainty -setup [expr {27 + $stage_margin + $tree_skew}] [get_clocks {clk pclk}]
 set_clock_uncertainty -hold  8 [get_clocks {clk pclk}]

@@ -29,6 +29,10 @@ set tree_skew    0
 if {[info exists ::clock_estimate_now] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
     set tree_skew [dict get $::clock_estimate_now skew]
     set_clock_latency [dict get $::clock_estimate_now registers] [get_clocks clk]
+    # A latency set on a gate's clock pin reaches the registers behind the
+    # gate unchanged, so every register's clock pin gets the registers' own
+    # first, and the gates' pins theirs after it.
+    set_clock_latency [dict get $::clock_estimate_now registers] [all_registers -clock_pins]
     set_clock_latency -clock clk [dict get $::clock_estimate_now gates] [get_pins -hierarchical *u_cell/CLK]
 }
 set_clock_uncertainty -setup [expr {27 + $stage_margin + $tree_skew}] [get_clocks clk]

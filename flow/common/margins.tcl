@@ -35,19 +35,26 @@ unset stage setup hold slew cap
 
 # Clock arrivals before the tree, in ps: the mean at the registers, at the
 # clock gates' clock pins, and at the partitions' clock pins, and the skew
-# between registers, as the routed trees of runs 012 and 013 gave them. The gates
-# lead their registers by the branch below them, and a partition's view
-# holds its own tree.
-#                   level       registers  gates  partitions  skew
+# between registers, as the routed trees of run 038 gave them at the slow
+# corner, midway between early and late (top: registers behind a gate 413,
+# the others 405; bank: 184 and 178). The gates lead their registers by the
+# branch below them. A partition's view holds its own tree, from its clock
+# pin to its registers, late and early, and the timers take an ideal
+# clock's latency at that pin as the latency to those registers: they take
+# the view's tree off it. So the constraints give a partition's clock pin
+# the top's share plus the view's tree (the bank's slow view of run 038 at
+# an ideal clock's slew: 177 ps late, 144 ps early).
+#                   level       registers  gates  partitions  tree_late  tree_early  skew
 set clock_plan {
-                    l15_bank    190        130    0           20
-                    l15         475        395    270         40
+                    l15_bank    180        120    0           0          0           20
+                    l15         412        348    231         177        144         40
 }
 
-foreach {plan_level registers gates partitions skew} $clock_plan {
-    set clock_estimate($plan_level) [dict create registers $registers gates $gates partitions $partitions skew $skew]
+foreach {plan_level registers gates partitions tree_late tree_early skew} $clock_plan {
+    set clock_estimate($plan_level) [dict create registers $registers gates $gates partitions $partitions \
+        partition_tree_late $tree_late partition_tree_early $tree_early skew $skew]
 }
-unset plan_level registers gates partitions skew
+unset plan_level registers gates partitions tree_late tree_early skew
 
 # The constraints read these two before the tree, and the margin at every
 # stage of the layout.

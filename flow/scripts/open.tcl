@@ -162,13 +162,15 @@ proc read_constraints {} {
         set_stage_estimates $::stage_key $level
     }
     # A second reading keeps the latencies that the first one set on the
-    # clock gates and partitions for the tree to come, and every register
-    # behind them would stay ideal through the tree stage's repairs: 12,958
-    # clock pins at the top in release 1.0.
+    # registers, clock gates and partitions for the tree to come, and every
+    # register behind them would stay ideal through the tree stage's
+    # repairs: 12,958 clock pins at the top in release 1.0.
     if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [all_clocks]]} {
         unset_clock_latency [all_clocks]
-        set planned [concat [get_pins -quiet -hierarchical *u_cell/CLK] [get_pins -quiet u_bank*/clk]]
+        set planned [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical *u_cell/CLK] \
+            [get_pins -quiet u_bank*/clk]]
         if {[llength $planned]} {
+            unset_clock_latency $planned
             foreach clock [all_clocks] {
                 unset_clock_latency -clock $clock $planned
             }

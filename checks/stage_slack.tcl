@@ -62,6 +62,15 @@ if {[info exists ::env(SLACK_MARGIN)]} {
 read_sdc $::env(SLACK_SDC)
 if {$propagated} {
     set_propagated_clock [all_clocks]
+} elseif {$level eq "l15"} {
+    # Before the tree the flow's timer looks a partition's own tree up at
+    # the ideal clock's slew. This timer looks it up at the slew of the
+    # unbuffered clock net (about 4 ns), far beyond the view's table: on
+    # the placed top of run 038 it took 557 ps off u_bank3/rsp_core[0],
+    # where the flow's timer took 177 ps, and hid every path from a
+    # partition. The partitions' clock pins get the ideal slew, as the flow
+    # had it, and both timers then agree on those paths.
+    set_assigned_transition 0 [get_pins u_bank*/clk]
 }
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,14 @@ global_route -start_incremental
 repair_design \
     -slew_margin $margin(global_route,slew) \
     -cap_margin  $margin(global_route,cap)
+# The setup repair's own hold pass pads every end that misses hold, those
+# that missed before it too, with any buffer. In run 038 the top's global
+# route opened at -6.0 ps of hold at FF on 170 ends, and that pass put 235
+# buffers on them. They are padded here first, from the kit's hold buffers,
+# so that the pass meets only what the setup repair itself makes worse.
+with_hold_buffers {
+    repair_hold $margin(global_route,hold) -setup_margin 0
+}
 repair_setup
 with_hold_buffers {
     repair_hold $margin(global_route,hold) -setup_margin 0

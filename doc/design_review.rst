@@ -510,8 +510,11 @@ error by cause (run 025) and the runs after it found the faults below.
        not kept. The pre-route target
        stays open for the other classes, and the top's hold buffers rose
        from 890 to 1,090, over the bound of 932: the global route stage
-       prices the channel's clock branches higher on the new layout (run
-       038). Left open.
+       opened at -6.0 ps of hold on the new layout (run 038). With K8's
+       plan the fill bus returned to 27 of the 200 worst endpoints, since
+       the old plan's 80 ps between the gated spine fill registers and the
+       fill SRAMs had made the placement repair work on it (run 040). Left
+       open.
      - run 038; ``preroute_slack`` of the release run
    * - K7
      - The ECO repaired slew to 80% of each limit on its own extraction,
@@ -527,3 +530,44 @@ error by cause (run 025) and the runs after it found the faults below.
        earlier, since the estimate does not see these nets' slew (run 038,
        trial C).
      - run 038; ``electrical`` and ``preroute_slack`` of the release run
+   * - K8
+     - Before the tree the ideal clocks carried the arrivals of runs 012 and
+       013 (top registers 475 ps, gates 395 ps, partitions 270 ps), 40 to
+       60 ps later than run 038's routed trees. The gates' latency reached
+       the registers behind them, so 12,954 of the top's 15,115 registers
+       stood 80 ps ahead of the rest at placement. And both timers take an
+       ideal latency at a partition's clock pin as the latency to its
+       registers and take the view's own tree off it, so partition outputs
+       launched 177 ps early at placement.
+     - serious
+     - The plan takes run 038's arrivals (top 412, 348 and 231 ps; bank 180
+       and 120 ps); every register's clock pin gets the registers' arrival,
+       the gates' pins theirs after it, and a partition's pin the top's share
+       plus the view's tree (177 ps late, 144 ps early). The second reading
+       of the constraints after the tree unsets the register pins too;
+       without that the registers stayed ideal through the tree stage's
+       repairs and the bank failed setup by 128 ps (run 040, trial T5). The
+       bank's gap at placement fell from +117.1 to +32.8 ps in the trial.
+     - run 040; ``preroute_slack`` of the release run
+   * - K9
+     - ``preroute_slack`` timed the placed top with a timer that looks a
+       partition's own tree up at the clock pin's slew, which before the
+       tree is the unbuffered clock net's 4 ns: it took 557 ps off a
+       partition output, where the flow's timer took 177 ps, and no path
+       from a partition showed at placement.
+     - minor
+     - The check gives the partitions' clock pins the ideal clock's slew
+       before the tree; the two timers then gave the same slack on the
+       paths compared (within 7.4 ps into a partition, where their setup
+       times differ).
+     - run 040
+   * - K10
+     - At global routing the setup repair's own hold pass, which takes any
+       buffer, padded every end that missed hold on opening the stage: 235
+       buffers on the top's 170 ends in run 038, of 412 for the stage.
+     - minor
+     - The flow's hold repair, from the kit's hold buffers, runs before the
+       setup repair too. In the trial with K8's fix the stage put in 1 hold
+       buffer at the top; the top's count fell to 1,049 and the bank's rose
+       to 907, both over their bounds (932 and 906).
+     - run 040; hold census of the release run

@@ -261,7 +261,11 @@ repair every other buffer is barred and the ``HB`` delay cells, which fall
 under the fractional-drive bar, are freed. The new buffers are then marked
 dont-touch, because a later setup repair would otherwise size them to other
 buffers, SLVT among them. Hold repair pads only the ends that miss the
-stage's hold margin. The pin access of the ``HB`` cells is checked by the
+stage's hold margin. After global routing the hold repair runs before the
+setup repair as well as after it: the setup repair ends with a hold pass of
+its own that takes any buffer, and it padded every end that missed hold,
+not only those that its sizing made worse (235 buffers on the top's 170
+ends that missed on opening the stage in run 038). The pin access of the ``HB`` cells is checked by the
 router and by the sign-off's DRC and LVS, which found no fault on them in the
 release run.
 
@@ -474,8 +478,14 @@ placement estimate reads the fill bus's wires in the spine 1.4 to 2.4 times
 too fast against extraction (three in four of the bus's nets over 50 um up to
 1.6 times), so its slew repairs otherwise came only in the ECO.
 
-Before the tree the clocks are ideal with the arrivals below, taken from the
-routed trees, and the skew is added to the setup uncertainty.
+Before the tree the clocks are ideal with the arrivals below, taken from run
+038's routed trees at SS (midway between early and late), and the skew is
+added to the setup uncertainty. Every register's clock pin gets the
+registers' arrival, since a latency on a gate's pin would reach the
+registers behind it (80 ps early at the top before run 040), and a
+partition's clock pin gets the top's share plus its view's own tree, which
+the timers take off an ideal latency at that pin (runs/040_clock_plan.rst).
+After the tree the second reading of the constraints unsets all of them.
 
 .. list-table::
    :header-rows: 1
@@ -487,14 +497,14 @@ routed trees, and the skew is added to the setup uncertainty.
      - Partition pins
      - Skew
    * - ``l15_bank``
-     - 190 ps
-     - 130 ps
+     - 180 ps
+     - 120 ps
      -
      - 20 ps
    * - ``l15``
-     - 475 ps
-     - 395 ps
-     - 270 ps
+     - 412 ps
+     - 348 ps
+     - 231 ps, plus 177 ps late and 144 ps early
      - 40 ps
 
 The specification (Stage margins) derives each margin from the gap between

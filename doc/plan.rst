@@ -1150,8 +1150,13 @@ the arrivals that its routed tree has, as listed below, and adds the skew
 between registers to the setup uncertainty. Only the differences between
 these arrivals change a path's slack, because port delays count from the
 clock's own latency. The clock gates lead their registers by the branch below
-them, and a partition's timing view holds its own tree, so the partitions'
-clock pins get only the top's share.
+them. A latency set on a gate's clock pin would reach the registers behind
+it, so every register's clock pin gets the registers' own. A partition's
+timing view holds its own tree, and the timers take an ideal latency at its
+clock pin as the latency to its registers, taking the view's tree off it, so
+the partitions' clock pins get the top's share plus the view's tree (177 ps
+late, 144 ps early in the bank's slow view). The arrivals are those of run
+038's routed trees at SS, midway between early and late.
 
 .. list-table::
    :header-rows: 1
@@ -1163,14 +1168,14 @@ clock pins get only the top's share.
      - Partition pins
      - Skew
    * - ``l15_bank``
-     - 190 ps
-     - 130 ps
+     - 180 ps
+     - 120 ps
      -
      - 20 ps
    * - ``l15``
-     - 475 ps
-     - 395 ps
-     - 270 ps
+     - 412 ps
+     - 348 ps
+     - 231 ps, plus 177 ps late and 144 ps early
      - 40 ps
 
 The margins are derived from the gap between each stage's slack and the

@@ -557,3 +557,48 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um
+   * - 040
+     - ``l15``
+     - trial T3, partition pins plus the view's tree, sign-off of parasitics, slack and limits, PASS
+     - +43.3 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 040
+     - ``l15_bank``
+     - trial T5, new arrivals on every register, same sign-off, FAIL
+     - -128.0 ps
+     - -28.87 ns
+     - +5.0 ps
+     - 0
+     - not run
+     - 227.23 x 88.02 um
+   * - 040
+     - ``l15``
+     - trial T6, register pins unset after the tree, stopped in the final stage on two rings of wire
+     -
+     -
+     -
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 040
+     - ``l15_bank``
+     - record run, sign-off whole, PASS
+     - +60.4 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 040
+     - ``l15``
+     - record run, sign-off whole, PASS
+     - +47.2 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

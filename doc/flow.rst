@@ -276,7 +276,7 @@ Logic is built from LVT and RVT cells, and SLVT cells may make up at most 25%
 of the cells of each level. Synthesis reads LVT and RVT only. The layout
 stages bar SLVT unless the level's ``place(slvt_repair)`` allows it, which is
 0 for the bank and 1 for the top. Each stage summary stops the stage when the
-share is above the cap. Run 039 ended with 0% SLVT in the bank and 7.5% at the
+share is above the cap. Run 041 ended with 0% SLVT in the bank and 7.8% at the
 top, none of it in hold buffers.
 
 Wire parasitics
@@ -408,11 +408,12 @@ older engines 5.0% and 7.4%, with the 10th to 90th percentile narrowed from
 1.03-1.17 to 1.02-1.09 in the bank (run 025). The flow uses the older engine.
 The remaining gap is on the side of caution for setup: the routed repairs
 buy about 5 to 7% of wire capacitance that the sign-off does not see, which
-is part of why the final stage read setup 4.9 ps (bank) and 24.2 ps (top)
-below the sign-off in run 039. For hold the bank's final stage read the
-fast corner 1.8 ps better than the sign-off, within the ECO's 5 ps hold
-margin; the top's read it 4.2 ps worse (+0.3 ps against +4.5 ps), where
-release 1.2's read it 5.4 ps better.
+is part of why the final stage read setup 4.1 ps (bank) and 31.0 ps (top)
+below the sign-off in run 041. For hold the bank's final stage read the
+fast corner 1.2 ps worse than the sign-off (+3.8 ps against +5.0 ps); the
+top's read it 2.6 ps better (+9.0 ps against +6.4 ps), within the ECO's
+5 ps hold margin (release 1.2.1: 4.2 ps worse; release 1.2: 5.4 ps
+better).
 
 Stage margins
 =============
@@ -523,7 +524,7 @@ flow's global-route estimate with the extracted net of the same pins, and
 routed slack at the 200 worst routed endpoints. Nets that a repair after
 global routing split with a buffer keep their name on the driver's stub, so
 the wire check pairs a net only where both sides give it the same pins, by
-instance and pin name. The release run, run 039, gave the figures below.
+instance and pin name. The release run, run 041, gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -534,12 +535,12 @@ instance and pin name. The release run, run 039, gave the figures below.
      - Within 15%
      - Target
    * - ``l15_bank``
-     - 3,693 (2 left out)
-     - 66.7%
+     - 3,725 (3 left out)
+     - 65.1%
      - 90%
    * - ``l15``
-     - 19,272 (73 left out)
-     - 77.8%
+     - 19,383 (55 left out)
+     - 78.1%
      - 90%
 
 The pre-route figures give how much better than routed each stage reads
@@ -557,55 +558,58 @@ The pre-route figures give how much better than routed each stage reads
      - Endpoints over
    * - ``l15_bank``
      - placement
-     - +117.1 ps
-     - +30.2 ps
-     - +21.4 ps
-     - 24
+     - +32.8 ps
+     - +22.6 ps
+     - -2.5 ps
+     - 5
    * -
      - clock tree
-     - +25.1 ps
-     - +14.0 ps
-     - +3.7 ps
+     - -7.4 ps
+     - -12.2 ps
+     - -32.2 ps
      - 0
    * -
      - global route
-     - -15.2 ps
-     - -20.3 ps
-     - -23.5 ps
+     - -5.1 ps
+     - -7.9 ps
+     - -21.9 ps
      - 0
    * - ``l15``
      - placement
-     - +140.8 ps
-     - +79.4 ps
-     - +49.1 ps
-     - 158
+     - +188.4 ps
+     - +110.8 ps
+     - +38.9 ps
+     - 97
    * -
      - clock tree
-     - +206.1 ps
-     - +53.1 ps
-     - +20.6 ps
-     - 62
+     - +198.2 ps
+     - +70.5 ps
+     - +17.2 ps
+     - 43
    * -
      - global route
-     - +156.5 ps
-     - +44.3 ps
-     - +13.4 ps
-     - 73
+     - +156.8 ps
+     - +66.3 ps
+     - +16.8 ps
+     - 45
 
-Neither target is met. In the bank register inputs read up to 117 ps better
-at placement, and the tree and global route stages meet the target. At the
-top the partition class leads by count at every stage (99 of the 200
-endpoints; +53.1 ps on the mean at placement, +29.4 ps at global routing).
-The fill bus, from the fill SRAMs to the spine fill registers, led until
-release 1.2 (34 endpoints, data paths read 81 to 205 ps better than
-routed): its wires ran as a dense bundle (61% of their capacitance coupling)
-that the estimates underprice, and ``u_fill0``'s half crossed the SRAM on
-M6 before its first repeater. Release 1.2.1 turned ``u_fill0`` to face the
-spine and narrowed the ECO's slew margin, whose repair had split fill bus
-nets and cut their drivers to x1 (run 038); 4 fill bus endpoints remain,
-with the largest gaps (+144.6 ps on the mean at global routing). Release
-1.2 tried estimates with fitted crowding factors and margins derived from
-these gaps; neither is in use (runs 025 to 035).
+Neither target is met. In the bank 5 endpoints read up to 32.8 ps better at
+placement, SRAM outputs into the MSHR's tag fields, and the tree and global
+route stages meet the target; until release 1.2.1 placement read up to
+117 ps better, since the old clock plan set the registers behind clock gates
+60 ps ahead of the rest (run 040). At the top the fill bus, from the fill
+SRAMs to the spine fill registers, leads again (27 endpoints, +128.0 ps on
+the mean at placement, +88.9 ps at global routing, nearly all of it in the
+data path), and the partition class follows by count (109 endpoints,
++28.5 ps at placement, +8.9 ps at global routing). The bus's wires run as a
+dense bundle (61% of their capacitance coupling) that the estimates
+underprice. Release 1.2.1 turned ``u_fill0`` to face the spine and narrowed
+the ECO's slew margin, which took the bus down to 4 endpoints (run 038);
+with release 1.2.2's clock plan the placement stage no longer sets the
+gated fill registers 80 ps ahead of the fill SRAMs, which had made its
+repair work on the bus. Release 1.2 tried estimates with fitted crowding
+factors and margins derived from these gaps; neither is in use (runs 025 to
+035).
 
 Clock trees
 ===========
@@ -705,20 +709,20 @@ The measured trees are given below.
      - ``l15_bank``
      - ``l15``
    * - mean clock arrival at the registers, SS
-     - 180 ps at the port registers (run 039)
-     - 413 ps at the port registers (run 039)
+     - 167 ps at the port registers (run 041)
+     - 423 ps at the port registers (run 041)
    * - clock skew and port skew, sign-off
-     - 21.9 ps, 12.3 ps (run 039)
-     - 38.1 ps, 25.2 ps (run 039)
+     - 25.3 ps, 16.1 ps (run 041)
+     - 42.6 ps, 26.7 ps (run 041)
    * - clock pin slew, TT
-     - 35.9 ps (run 039)
-     - 41.1 ps (run 039)
+     - 37.3 ps (run 041)
+     - 42.1 ps (run 041)
    * - insertion from the ``clk`` pin, flat, SS
      -
-     - 468.4 ps (run 039)
+     - 481.1 ps (run 041)
    * - skew over all sinks of both levels, flat, SS
      -
-     - 58.5 ps (run 039)
+     - 53.3 ps (run 041)
 
 Power grid
 ==========
@@ -901,8 +905,8 @@ location. The walk is cut into the clock's chains at their stitched lengths,
 and the chains take the pieces in the order that keeps the wires from and to
 their ports shortest. The old scan wiring and the buffers that served only it
 are removed, and the new order is written to ``4_1_scan_chains.txt``. The
-counts of the release run (run 039) are given below. The top's chains grow
-by 1.2 mm because the walk follows the tree, not the shortest path.
+counts of the release run (run 041) are given below. The top's chains grow
+by 4.7 mm because the walk follows the tree, not the shortest path.
 
 .. list-table::
    :header-rows: 1
@@ -914,20 +918,20 @@ by 1.2 mm because the walk follows the tree, not the shortest path.
      - ``l15`` stitched
      - ``l15`` ordered
    * - hops between leaves
-     - 2,168
-     - 159
-     - 9,967
-     - 484
+     - 2,329
+     - 207
+     - 9,899
+     - 485
    * - hop length
-     - 14.8 mm
-     - 13.2 mm
-     - 43.8 mm
-     - 45.1 mm
+     - 14.6 mm
+     - 13.4 mm
+     - 42.2 mm
+     - 47.0 mm
    * - hold buffers on scan paths, routed
      - 481 (release 1.0)
-     - 3
+     - 2
      - 6,376 (release 1.0)
-     - 3
+     - 2
 
 The mode ``shift`` runs both clocks at 10 ns with ``scan_en`` and
 ``test_mode`` held at 1, and times every port at 4 ns. In the sign-off's mode

@@ -88,17 +88,17 @@ Clocks
 beside the cluster's clock root. ``pclk`` is asynchronous to ``clk``. Inside
 the block a root buffer stands in the west channel level with the ``clk``
 pin. The insertion delay from the ``clk`` pin to any sink is at most 595 ps
-and the skew over all sinks at most 100 ps. Run 039 measured 468.4 ps and
-58.5 ps at the slow corner, with both levels flat.
+and the skew over all sinks at most 100 ps. Run 041 measured 481.1 ps and
+53.3 ps at the slow corner, with both levels flat.
 
 The port delays of the block are referenced to the mean clock arrival at its
 port registers. The cores and the L2 port must clock their interface
 registers at that latency, within plus or minus 50 ps, so that they fall
-inside the block's skew window. The routed figures of run 039, which replace
-the planned 560 ps, are listed below; the port registers lie within 17 ps of
-the mean at the typical corner and within 25 ps at the slow one. Release 1.2
-(run 037) gave 417, 324 and 271 ps, release 1.1 (run 024) 427, 329 and
-274 ps.
+inside the block's skew window. The routed figures of run 041, which replace
+the planned 560 ps, are listed below; the port registers lie within 19 ps of
+the mean at the typical corner and within 27 ps at the slow one. Release
+1.2.1 (run 039) gave 413, 320 and 267 ps, release 1.2 (run 037) 417, 324
+and 271 ps, release 1.1 (run 024) 427, 329 and 274 ps.
 
 .. list-table::
    :header-rows: 1
@@ -107,11 +107,11 @@ the mean at the typical corner and within 25 ps at the slow one. Release 1.2
    * - Corner
      - Mean arrival at the port registers
    * - SS
-     - 413 ps
+     - 423 ps
    * - TT
-     - 320 ps
+     - 327 ps
    * - FF
-     - 267 ps
+     - 272 ps
 
 Port timing
 ===========
@@ -283,9 +283,9 @@ The power figures are listed below.
    * - fill SRAMs, 2 x ``fakeram7_64x256``
      - 6 mW each, 12 mW
    * - each partition, workload, TT
-     - 59.0 mW (run 039)
+     - 58.9 mW (run 041)
    * - whole block, workload, TT
-     - 271.7 mW (run 039)
+     - 272.0 mW (run 041)
 
 The SRAM figures are taken as given, not characterized.
 
@@ -339,7 +339,7 @@ The SRAM timing views of the kit are typical only (0.70 V, 25 C), so SRAM
 arcs and their setup and hold checks carry a 10% derate at every corner.
 Every figure that rests on them is an estimate. This covers the SRAM arcs of
 the Liberty models at SS and FF, the paths into and out of the SRAMs (the
-top's hold slack is +4.5 ps at FF in run 039), and the SRAM
+top's hold slack is +6.4 ps at FF in run 041), and the SRAM
 power behind the IR figures.
 
 Scan
@@ -390,28 +390,29 @@ is handed off with those open targets and the weaknesses below. The release
      - Run
    * - wire capacitance after global routing against extraction, nets over
        20 um within 15%
-     - 66.7% (bank), 76.4% (top)
+     - 65.1% (bank), 78.1% (top)
      - 90%
-     - 037
+     - 041
    * - pre-route slack of the 200 worst routed endpoints, better than
        routed, worst at placement, clock tree and global route
-     - bank +117.1, +25.1 and -15.2 ps; top +143.6, +172.9 and +139.2 ps
+     - bank +32.8, -7.4 and -5.1 ps; top +188.4, +198.2 and +156.8 ps
      - 30 ps
-     - 037
+     - 041
    * - hold slack at FF
-     - top +2.8 ps, bank +4.2 ps, at the hold repair's own margin; the SRAM
+     - top +6.4 ps, bank +5.0 ps, at the hold repair's own margin; the SRAM
        checks carry their 10% derate
      - at least 0 ps, met
-     - 037
-   * - hold buffers on input ports
-     - 482 at the top, 384 in the bank
-     - none set
-     - 037
+     - 041
+   * - hold buffers
+     - 1,049 at the top (443 on input ports), 907 in the bank (445 on input
+       ports)
+     - at most 932 and 906 (10% above release 1.1)
+     - 041
    * - design rule deck
      - 250 of the top's 1,248 windows and 42 of the bank's 207, a sample,
        not the whole die
      - whole die
-     - 037
+     - 041
 
 The spine grew from the planned 52 um to 81 um so that global routing of the
 top had no overflow (run 005), which makes the die 1.85:1 instead of the

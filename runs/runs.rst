@@ -602,3 +602,21 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um
+   * - 041
+     - ``l15_bank``
+     - release 1.2.2, sign-off whole, release bars, PASS
+     - +60.4 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 041
+     - ``l15``
+     - release 1.2.2, sign-off whole, release bars, PASS
+     - +47.2 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

@@ -12,9 +12,9 @@ replacement. It is hardened on ASAP7 at 1.1 GHz as a bank partition
 
 The routed bank partition is in [doc/images/l15_bank_routed.png](doc/images/l15_bank_routed.png), generated with the top's picture by `make pictures`.
 
-## Release 1.2.1
+## Release 1.2.2
 
-Release 1.2.1 is commit cc4a99e. Run 039 built it from a clean clone with an
+Release 1.2.2 is commit 4099475. Run 041 built it from a clean clone with an
 empty build folder, at eight threads, and signed off both levels with the
 release bars (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, then
 `make handoff THREADS=8`):
@@ -22,89 +22,98 @@ release bars (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, then
     SIGNOFF PASS l15_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS l15: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-`make signoff` then ends in error, as it did for releases 1.0 to 1.2,
+`make signoff` then ends in error, as it did for releases 1.0 to 1.2.1,
 because two of the project's own checks fail: `wire_cap` and
 `preroute_slack`, the two correlation targets of the hand-off's done
 condition. The project defines the block as signed off only when `make
-signoff` passes, so release 1.2.1 is not signed off by that definition
+signoff` passes, so release 1.2.2 is not signed off by that definition
 either.
 
-Release 1.2.1 is release 1.2 with the layout change of the fill bus that
-release 1.2 did not try, and a narrower slew margin in the ECO
-(runs/038_fill_sram_west.rst); the RTL and the testbench are those of
-release 1.0.
+Release 1.2.2 is release 1.2.1 with the clocks of the stages before the
+tree taken from the routed trees, and one more hold repair at global
+routing (runs/040_clock_plan.rst); the RTL, the testbench and the floorplan
+are those of release 1.2.1.
 
-* **`u_fill0` faces west.** Its 256 read data pins faced the channel between
-  the fill SRAMs, so the read data crossed the SRAM on M6 in a band of
-  12.3 um before the first repeater, and its reads to banks 0 and 2 made 21
-  of the top's 200 worst routed endpoints. Facing west, they meet the spine
-  directly; the fill bus falls from 34 to 4 of the 200 worst endpoints, and
-  the top's gap at global routing from +30.1 to +13.4 ps on the mean and
-  from +101.6 to +44.3 ps at the 90th percentile. Twice the spacing for the
-  bus took it out of the 200 altogether, but cost 24 ps of setup and 1.1%
-  of area, and is not used.
-* **The ECO repairs slew to 90% of each limit, not 80%.** On its own
-  extraction, 5 to 7% above the sign-off's, the 80% margin found 144 nets
-  of the top, and the repair split each with a buffer and cut its driver to
-  x1, which made one fill bus path 172 ps slower than global routing had
-  read it. Now 39 nets; the sign-off's limits pass at both levels.
-* **Rings of wire.** The fill stage routes again any net on which the ECO's
-  incremental route closed a ring of wire, which the final stage refuses.
+* **The clock plan had drifted.** Before the tree the clocks are ideal, with
+  planned arrivals from runs 012 and 013: 475 ps at the top's registers,
+  395 ps at its clock gates, 270 ps at the partitions. Run 038's routed
+  trees give 412, 348 and 231 ps (bank: 180 and 120 ps, not 190 and 130).
+  The plan now takes these.
+* **A gate's latency reached its registers.** The constraints set the gates'
+  arrival on their clock pins, and the timers carried it to every register
+  behind them: 12,954 of the top's 15,115 registers stood 80 ps ahead of the
+  rest at placement, a skew that the routed tree does not have. Every
+  register's clock pin now gets the registers' own arrival, and the second
+  reading of the constraints after the tree unsets it.
+* **A partition's own tree came off twice.** The timers take an ideal
+  latency at a partition's clock pin as the latency to its registers and
+  take the bank view's tree (177 ps) off it, while the plan meant the pin:
+  partition outputs launched 177 ps early at placement. The pin now gets the
+  top's share plus the view's tree, late and early. The own check
+  `preroute_slack` had hidden these paths altogether at placement, since its
+  timer looked the tree up at the 4 ns slew of the unbuffered clock net; it
+  now gives the pins the ideal slew, as the flow's timer does.
+* **Hold before setup at global routing.** The setup repair's own hold pass
+  padded every end that missed hold on opening the stage, with any buffer
+  (235 of the top's 412 hold buffers there in release 1.2.1). The flow's hold
+  repair now runs first as well.
 
-The congestion map of the spine's east-west tracks after global routing is
-in [doc/images/l15_spine_congestion.png](doc/images/l15_spine_congestion.png)
-and the east end in [doc/images/l15_east_end.png](doc/images/l15_east_end.png)
-(`make pictures`; release 1.2's in `runs/images`).
+The design review lists these faults as K8 to K10 (doc/design_review.rst,
+Correlation review), with their fixes and runs.
 
-The table below compares the release runs of 1.1, 1.2 and 1.2.1 against the
-targets of release 1.2 (runs/024_release.rst, runs/037_release.rst,
-runs/039_release.rst); the hold buffers are counted by `make hold-census`.
+The table below compares the release runs against the targets of release
+1.2 (runs/024_release.rst, runs/037_release.rst, runs/039_release.rst,
+runs/041_release.rst); the hold buffers are counted by `make hold-census`.
 
-| Figure | Release 1.1 (run 024) | Release 1.2 (run 037) | Release 1.2.1 (run 039) | Target | Met by 1.2.1 |
-|---|---|---|---|---|---|
-| `wire_cap`, share of nets over 20 um within 15% of extraction | bank 67.2%, top 77.2% | bank 66.7%, top 76.4% | bank 66.7%, top 77.8% | at least 90% | no |
-| `preroute_slack`, worst endpoint over routed at placement, tree, global route | bank +79.9 ps at placement; top +133.0, +146.6, +139.1 ps | bank +117.1, +25.1, -15.2 ps; top +143.6, +172.9, +139.2 ps | bank +117.1, +25.1, -15.2 ps; top +140.8, +206.1, +156.5 ps | at most +30 ps | no |
-| Fill bus endpoints among the top's 200 worst | | 34 | 4 | | |
-| Bank cell area, workload power at TT | 4,395.5 um2, 58.979 mW | 4,387.1 um2, 58.974 mW | 4,387.1 um2, 58.974 mW | at most 2% above 1.1 | yes |
-| Top cell area, workload power at TT | 9,104.9 um2, 271.75 mW | 9,122.8 um2, 271.65 mW | 9,119.1 um2, 271.75 mW | at most 2% above 1.1 | yes (+0.2%, 0.0%) |
-| Hold buffers | bank 824, top 848 | bank 827, top 890 | bank 827, top 1,090 | at most 10% above 1.1 (906, 932) | no: top 1,090 |
-| Hold buffers off the kit's list | bank 30, top 4 (`BUFx4`) | none | none | none | yes |
-| Every sign-off figure and own check of 1.1 | met | met | met; top setup +34.9 ps, hold +4.5 ps | still met | yes |
+| Figure | Release 1.1 (run 024) | Release 1.2 (run 037) | Release 1.2.1 (run 039) | Release 1.2.2 (run 041) | Target | Met by 1.2.2 |
+|---|---|---|---|---|---|---|
+| `wire_cap`, share of nets over 20 um within 15% of extraction | bank 67.2%, top 77.2% | bank 66.7%, top 76.4% | bank 66.7%, top 77.8% | bank 65.1%, top 78.1% | at least 90% | no |
+| `preroute_slack`, worst endpoint over routed at placement, tree, global route | bank +79.9 ps at placement; top +133.0, +146.6, +139.1 ps | bank +117.1, +25.1, -15.2 ps; top +143.6, +172.9, +139.2 ps | bank +117.1, +25.1, -15.2 ps; top +140.8, +206.1, +156.5 ps | bank +32.8, -7.4, -5.1 ps; top +188.4, +198.2, +156.8 ps | at most +30 ps | no (bank: 5 endpoints at placement) |
+| Endpoints over 30 ps at placement, tree, global route | | bank 24, 0, 0; top 130, 63, 72 | bank 24, 0, 0; top 158, 62, 73 | bank 5, 0, 0; top 97, 43, 45 | none | no |
+| Fill bus endpoints among the top's 200 worst | | 34 | 4 | 27 | | |
+| Bank cell area, workload power at TT | 4,395.5 um2, 58.979 mW | 4,387.1 um2, 58.974 mW | 4,387.1 um2, 58.974 mW | 4,396.5 um2, 58.934 mW | at most 2% above 1.1 | yes (0.0%, -0.1%) |
+| Top cell area, workload power at TT | 9,104.9 um2, 271.75 mW | 9,122.8 um2, 271.65 mW | 9,119.1 um2, 271.75 mW | 9,133.1 um2, 272.04 mW | at most 2% above 1.1 | yes (+0.3%, +0.1%) |
+| Hold buffers | bank 824, top 848 | bank 827, top 890 | bank 827, top 1,090 | bank 907, top 1,049 | at most 10% above 1.1 (906, 932) | no: bank by 1, top by 117 |
+| Hold buffers off the kit's list | bank 30, top 4 (`BUFx4`) | none | none | none | none | yes |
+| Every sign-off figure and own check of 1.1 | met | met | met | met; bank setup +60.4 ps, top +47.2 ps, hold +5.0 and +6.4 ps | still met | yes |
 
-Release 1.2.1 misses the bound on the top's hold buffers, which release 1.2
-met: global routing of the new layout opens at -6.0 ps of hold at FF, where
-release 1.2's opened at +8.8 ps, and the stage puts in 412 hold buffers
-(release 1.2: 6), most of them on the AXI read data inputs into the read
-data slice, whose capture clock now comes 7 ps later against the port's
-reference. Integration sees no change from it: cell area and power are
-those of release 1.2 within 0.1%, and every sign-off figure is met. Release
-1.2 stays buildable from its commit for whoever weighs the count.
+The clock plan took the bank's placement gap from +117.1 to +32.8 ps and
+gave both levels more setup slack (bank +35.7 to +60.4 ps, top +34.9 to
++47.2 ps). The top's pre-route gap fell on the mean (+49.1, +20.6 and
++13.4 ps to +38.9, +17.2 and +16.8 ps) and in endpoints over 30 ps, but
+not at the worst: the fill bus is back among the top's worst endpoints (27),
+since the old plan's 80 ps between the gated spine fill registers and the
+fill SRAMs had made the placement repair work on it, and the estimates
+still read its crowded wires too fast. The hold buffers stay over their
+bounds, now at both levels: the top's global route stage puts in 1 (release
+1.2.1: 412), but the tree stage more (1,028 against 677), and the bank's
+SRAM pins and input ports take 110 and 61 more than in release 1.2.1.
 
-### Figures of release 1.2.1
+### Figures of release 1.2.2
 
-Every figure below comes from run 039; `runs/signoff.csv` holds the
-sign-off's, recorded by run 038, which run 039 matched figure for figure.
+Every figure below comes from run 041; `runs/signoff.csv` holds the
+sign-off's, recorded by run 040, which run 041 matched figure for figure.
 
 | Target | Limit | `l15_bank` | `l15` | Met |
 |---|---|---|---|---|
-| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +35.7 ps | +34.9 ps | yes |
-| Hold slack at FF, 8 ps uncertainty, SRAM checks derated 10% | at least 0 | +4.2 ps | +4.5 ps | yes |
-| Setup slack in shift, 10 ns, `scan_en` timed as data | at least 0 | +4.68 ns | +534.4 ps | yes |
-| Flat timing, both netlists with each copy's parasitics, func and shift | setup and hold at least 0 | | +35.7 ps setup (SS), +4.3 ps hold (FF); `scan_en` reaches all 42,765 scan enables | yes |
-| Clock insertion from the corner pin, flat | at most 595 ps | | 468.4 ps (SS) | yes |
-| Clock skew over all sinks, flat | at most 100 ps | | 58.5 ps (SS) | yes |
-| Port register skew about the mean, SS | at most 45.45 ps | 12.3 ps | 24.8 ps | yes |
-| Clock slew at register pins, TT | at most 60 ps | 35.9 ps | 41.1 ps | yes |
-| SLVT share of cells | at most 25% | 0% | 7.5% | yes |
-| Partition utilization (cells, taps and macros over the core) | 53%, 50 to 56% accepted | 54.0% | | yes |
+| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +60.4 ps | +47.2 ps | yes |
+| Hold slack at FF, 8 ps uncertainty, SRAM checks derated 10% | at least 0 | +5.0 ps | +6.4 ps | yes |
+| Setup slack in shift, 10 ns, `scan_en` timed as data | at least 0 | +4.63 ns | +428.5 ps | yes |
+| Flat timing, both netlists with each copy's parasitics, func and shift | setup and hold at least 0 | | +47.4 ps setup (SS), +4.1 ps hold (FF); `scan_en` reaches all 42,765 scan enables | yes |
+| Clock insertion from the corner pin, flat | at most 595 ps | | 481.1 ps (SS) | yes |
+| Clock skew over all sinks, flat | at most 100 ps | | 53.3 ps (SS) | yes |
+| Port register skew about the mean, SS | at most 45.45 ps | 16.1 ps | 26.7 ps | yes |
+| Clock slew at register pins, TT | at most 60 ps | 37.3 ps | 42.1 ps | yes |
+| SLVT share of cells | at most 25% | 0% | 7.8% | yes |
+| Partition utilization (cells, taps and macros over the core) | 53%, 50 to 56% accepted | 54.1% | | yes |
 | Plain channels at the top | at most 12 um | | 10.4 um west and centre, 11.0 and 2.0 um at the fill SRAMs; wider gaps hold 15 to 26% logic | yes |
 | Die area | at most 122,150 um2 | | 122,145 um2 | yes |
-| Static IR drop, each rail, from the chip's bumps | 0.6% + 2.4% = 3% | 0.46% | 1.62% VDD, 1.89% VSS | yes (sum 2.08%, 2.35%) |
+| Static IR drop, each rail, from the chip's bumps | 0.6% + 2.4% = 3% | 0.46% | 1.61% VDD, 1.89% VSS | yes (sum 2.08%, 2.35%) |
 | Hit latency, pin to pin | at most 8 cycles | 6 | 6 | yes |
 | Sustained hits over all banks | at least 4.0 a cycle | 4.000 | 4.000 | yes |
 | Sustained line fills | at least 0.5 a cycle | 0.500 | 0.500 | yes |
-| Wire capacitance after global route within 15% of extraction | 90% of nets over 20 um | 66.7% | 77.8% | no |
-| Pre-route slack of the 200 worst endpoints against routed, worst / 90th percentile at placement, tree, global route | at most 30 ps better | +117.1 / +30.2, +25.1 / +14.0, -15.2 / -20.3 ps (24 endpoints over at placement) | +140.8 / +79.4, +206.1 / +53.1, +156.5 / +44.3 ps (158, 62 and 73 endpoints over) | no |
+| Wire capacitance after global route within 15% of extraction | 90% of nets over 20 um | 65.1% | 78.1% | no |
+| Pre-route slack of the 200 worst endpoints against routed, worst / 90th percentile at placement, tree, global route | at most 30 ps better | +32.8 / +22.6, -7.4 / -12.2, -5.1 / -7.9 ps (5 endpoints over at placement) | +188.4 / +110.8, +198.2 / +70.5, +156.8 / +66.3 ps (97, 43 and 45 endpoints over) | no |
 | Scan chains flush a pattern | every chain | 4 chains | 21 chains with the banks' | yes |
 | Control outputs known after reset, four-state netlist | no X | | none unknown | yes |
 | DRC and LVS | clean | clean (deck on 42 of 207 windows) | clean (deck on 250 of 1,248 windows) | yes |
@@ -113,27 +122,33 @@ sign-off's, recorded by run 038, which run 039 matched figure for figure.
 
 The die is 475.2 by 257.04 um (ratio 1.85:1), with partitions of 227.2 by
 88.0 um placed 2x2 around an 81 um spine. Total power on the workload is
-271.65 mW at the typical corner, 58.97 mW of it in each partition. SRAM
-figures rest on typical-only timing views and are estimates. A fill reaches
-the cores 9 cycles after its last AXI beat.
-
-The die is 475.2 by 257.04 um (ratio 1.85:1), with partitions of 227.2 by
-88.0 um placed 2x2 around an 81 um spine. Total power on the workload is
-271.75 mW at the typical corner, 58.97 mW of it in each partition. SRAM
+272.04 mW at the typical corner, 58.93 mW of it in each partition. SRAM
 figures rest on typical-only timing views and are estimates. A fill reaches
 the cores 9 cycles after its last AXI beat.
 
 ### Open items
 
-| Item | Figure in run 039 | Cause |
+| Item | Figure in run 041 | Cause |
 |---|---|---|
-| Wire capacitance after global routing (`signoff/pending`) | 66.7% (bank) and 77.8% (top) of nets within 15%, against 90% | The global route's lengths are right; the capacitance per um follows each net's coupling to its neighbours. A table fitted with crowding factors on the global route's usage came nearer (72.7% and 78.4%), but nets of equal crowding still spread by about 20%, and that table made the top's global route stage pad misses that no other stage saw, so it is not in use (runs 025 to 035, fourth attempt). The check does not pair nets that a routed repair split (73 at the top). |
-| Pre-route slack (`signoff/pending`) | bank +117.1 ps at placement (24 endpoints over); top +140.8, +206.1 and +156.5 ps (158, 62 and 73 endpoints over) | The fill bus no longer leads (4 endpoints, run 038); the partition class now leads by count at every top stage (99 endpoints, +53.1 ps on the mean at placement and +29.4 ps at global routing), and the 4 fill bus endpoints left keep the largest gaps. Margins derived from the gaps met the bank's later stages but broke the top (runs 027, 028). |
-| Top hold buffers over the bound | 1,090 against at most 932 (release 1.2: 890) | The top's global route stage opens at -6.0 ps of hold at FF on the layout with `u_fill0` facing west and puts in 412 hold buffers, mostly on the AXI read data inputs into the read data slice: from the tree to global routing the estimate of their capture clock in the channel grows by 30 ps and that of the port delays' reference register by 15 ps (release 1.2: 26 and 20 ps). Why the channel's clock wires are priced higher was not traced (run 038). |
-| Hold buffers on input ports | 723 at the top (481 on the AXI R channel), 384 in the bank (342 on `fill_data`) | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited (runs/021_hold_buffers.rst). |
-| Thin hold margins | top +4.5 ps, bank +4.2 ps at FF | Hold repair pads to its own margin and no further. The top's final stage now reads hold 4.2 ps worse than the sign-off (release 1.2: 5.4 ps better). |
+| Wire capacitance after global routing (`signoff/pending`) | 65.1% (bank) and 78.1% (top) of nets within 15%, against 90% | The global route's lengths are right; the capacitance per um follows each net's coupling to its neighbours. A table fitted with crowding factors on the global route's usage came nearer (72.7% and 78.4%), but nets of equal crowding still spread by about 20%, and that table made the top's global route stage pad misses that no other stage saw, so it is not in use (runs 025 to 035, fourth attempt). The check does not pair nets that a routed repair split (55 at the top). |
+| Pre-route slack (`signoff/pending`) | bank +32.8 ps at placement (5 endpoints over); top +188.4, +198.2 and +156.8 ps (97, 43 and 45 endpoints over) | The bank's 5 run from one tag SRAM's output (`u_tag3`) into one MSHR entry's tag field, 31.6 to 32.8 ps better at placement. At the top the fill bus leads again (27 endpoints, +128.0 ps on the mean at placement, nearly all of it in the data path of its crowded wires), and the partition class follows by count (109 endpoints, +28.5 ps). Margins derived from the gaps met the bank's later stages but broke the top (runs 027, 028). |
+| Hold buffers over the bound | bank 907 against 906, top 1,049 against 932 | The counts move by a hundred or more with any change of the layout (runs 038 and 040: 973 to 1,164 at the top among the trials that kept the hold margins). The top's input ports take 443, its register paths 293 and its SRAM pins 311; the bank's SRAM pins 446 and input ports 445. |
+| Hold buffers on input ports | 443 at the top, 445 in the bank | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited (runs/021_hold_buffers.rst); in run 038's layout the capture register of `axi_rdata[67]` had its clock 41 ps after the reference's at FF, and its path 110 ps of buffers for about 32 ps needed (run 040). |
+| Thin hold margins | top +6.4 ps, bank +5.0 ps at FF | Hold repair pads to its own margin and no further. The top's final stage reads hold 2.6 ps better than the sign-off, within the ECO's 5 ps margin. |
 | Fragile top | the top's setup after the ECO fell to -231.8 ps on a bank whose views moved by a few ps (run 028) | The output paths of `u_rsp_net`'s port registers in the middle of the spine and the last net into `u_axi_ar.ar` in the fill region are long; how far the repairs close them depends on small changes. |
+| Rings of wire | one trial of run 040 stopped in the final stage on two rings of wire on clock leaves | The fill stage routes such nets again; in that trial the router drew the rings again. The release's layouts have none. |
 | Sampled design rule deck | 250 of the top's 1,248 windows, 42 of the bank's 207 | The sign-off's deck samples the windows of a die; `--seed` draws others. |
+
+## Release 1.2.1
+
+Release 1.2.1 is commit cc4a99e, built and signed off by run 039 with the
+same commands (runs/039_release.rst). It turned `u_fill0` to face west, so
+that its read data no longer crossed the SRAM before the first repeater
+(the fill bus fell from 34 to 4 of the top's 200 worst endpoints), had the
+ECO repair slew to 90% of each limit instead of 80%, and had the fill stage
+route again any net that the ECO closed in a ring of wire
+(runs/038_fill_sram_west.rst). It missed the bound on the top's hold
+buffers (1,090 against 932), which release 1.2 met.
 
 ## Release 1.2
 
@@ -203,23 +218,23 @@ one clean clone of the release commit, with the SRAMs' setup and hold checks
 derated. The hold buffers are repaired at their causes, drawn from the kit's
 list alone, and counted by class, stage and cell. The east end of the spine
 is laid out from its data flow, both fill SRAMs facing west, and no plain
-channel is wider than 12 um; the fill bus no longer leads the top's
-pre-route gap.
+channel is wider than 12 um.
 `scan_en` is timed as data in `shift` at both levels and held low in `func`.
 The layer RC table is fitted to the sign-off's extraction (`make
 layer-rc-fit`, which can fit crowding factors), its crowding factors are
 written out, and each stage reports its slack against its own margin, with
-clock estimates before the tree (Specification, Stage margins). `make
+clock arrivals before the tree taken from the routed trees, on every
+register, gate and partition pin (Specification, Stage margins). `make
 handoff` builds every view for the chip from a clean checkout
 (doc/integration.rst), and the flow is described as a hand-off in
 doc/flow.rst.
 
 Open: the two correlation targets above stand in `signoff/pending`, so
 `make signoff` ends in error and the block is not signed off by the
-project's own definition. The top's hold buffers (1,090) exceed release
-1.2's bound of 932, the input ports keep hold buffers, the hold margins at
-FF are the repair's own, and the top's closure is sensitive to small
-changes of the bank's views. The sign-off's deck checks a sample of
+project's own definition. The hold buffers exceed release 1.2's bounds at
+both levels (bank 907 against 906, top 1,049 against 932), the input ports
+keep hold buffers, the hold margins at FF are the repair's own, and the
+top's closure is sensitive to small changes of the bank's views. The sign-off's deck checks a sample of
 the windows of each level.
 
 The RTL and the testbench are frozen at release 1.0; the testbench is
@@ -229,7 +244,7 @@ mutant of both draws at both levels but one of the bank's, which is proved
 equivalent. CI runs these checks, the bank flow through global placement
 with its layout check, the equivalence of the placed bank netlist with its
 RTL, the early constraint checks and the own checks' broken cases, in
-14.2 minutes on a clean clone of commit cc4a99e, the release commit; the
+15.0 minutes on a clean clone of commit 4099475, the release commit; the
 commits after it change documents only. The protocol models
 (`make model`, outside CI) were not run again for this release.
 

@@ -180,8 +180,9 @@ Trials
 
 With T7 the bank's pre-route gap falls to +32.8 ps at placement (5
 endpoints over 30 ps, against 24), -7.4 ps after the tree and -5.1 ps after
-global routing. The top's mean gap falls from +49.1, +20.6 and +13.4 ps to
-+38.9, +17.2 and +16.8 ps, but its worst stays: the fill bus leads again (27
+global routing. The top's mean gap falls from +49.1 and +20.6 ps to +38.9
+and +17.2 ps at placement and the tree, and rises from +13.4 to +16.8 ps at
+global routing; its worst stays: the fill bus leads again (27
 endpoints, +128.0 ps on the mean at placement), the partition class follows
 (109 endpoints, +28.5 ps). The bank's hold buffers rise from 827 to 907
 (SRAM pins 336 to 446, input ports 384 to 445), one over its bound of 906.

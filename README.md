@@ -79,9 +79,9 @@ runs/041_release.rst); the hold buffers are counted by `make hold-census`.
 
 The clock plan took the bank's placement gap from +117.1 to +32.8 ps and
 gave both levels more setup slack (bank +35.7 to +60.4 ps, top +34.9 to
-+47.2 ps). The top's pre-route gap fell on the mean (+49.1, +20.6 and
-+13.4 ps to +38.9, +17.2 and +16.8 ps) and in endpoints over 30 ps, but
-not at the worst: the fill bus is back among the top's worst endpoints (27),
++47.2 ps). The top's pre-route gap fell on the mean at placement and the
+tree (+49.1 and +20.6 ps to +38.9 and +17.2 ps; global route +13.4 to
++16.8 ps) and in endpoints over 30 ps, but not at the worst: the fill bus is back among the top's worst endpoints (27),
 since the old plan's 80 ps between the gated spine fill registers and the
 fill SRAMs had made the placement repair work on it, and the estimates
 still read its crowded wires too fast. The hold buffers stay over their

@@ -87,7 +87,9 @@ ps with the old plan; +75.1 and +74.9 ps with the new) and
 ``u_bank3/rsp_core[1]`` (+120.8 and +120.5 ps), and into the partition's
 inputs within 7.4 ps (``req_line[4]``, +54.6 and +47.2 ps, old plan;
 ``req_line[26]``, +103.3 and +99.9 ps, new plan), where the two timers'
-setup times differ.
+setup times differ. These five paths are all that was compared; the check's
+broken case is a bank-level case and does not drive this part of the
+session.
 
 **The setup repair padded the stage's own hold misses at global routing.**
 Run 038's top opened global routing at -6.0 ps of hold at FF on 170 ends.

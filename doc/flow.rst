@@ -691,9 +691,11 @@ its tree as built.
 After the tree, buffers whose loads all stand in one placement region join
 that region, the cells are legalized, and the constraints are read again with
 propagated clocks, which moves the port budgets to the tree's mean arrival.
-The latencies that stood for the tree on the clock gates and partition clock
-pins are removed first, because a second reading of the constraints keeps
-them. Until release 1.1 the tree stage repaired the 12,958 registers behind
+The latencies that stood for the tree on the registers, clock gates and
+partition clock pins are removed first, because a second reading of the
+constraints keeps them; with the registers' left in place (run 040, trial
+T5) the bank's registers stayed ideal through the tree stage's repairs and
+missed setup by 128 ps. Until release 1.1 the tree stage repaired the 12,958 registers behind
 them at the top as ideal clocks, 395 ps late, and padded 2,169 output paths
 that met hold by 68 ps or more.
 Repair then runs at the slow and fast corners in one session, so that a hold

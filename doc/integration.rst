@@ -187,8 +187,8 @@ synchronized inside the block. Their minimum lengths are given below.
        the same edge on every core port
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - a transfer may start in the first ``pclk`` cycle, with up to 3 more
-       wait states while the APB side leaves reset
+     - a transfer may start in the first ``pclk`` cycle, and its 3 to 6 wait
+       states include those in which the APB side leaves reset
 
 From the cycle in which ``rst_n`` falls, ``coreN_req_ready``,
 ``coreN_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are low. From the
@@ -225,8 +225,8 @@ Each core port must meet the requirements below.
 Eight credits cover a request every cycle when each response is freed in the
 cycle in which it arrives. Each cycle that a core keeps a response, and each
 cycle that a miss adds, lowers the port's rate in proportion. When a port's
-count is 0, ``coreN_req_ready`` can be high again in the second cycle after
-the credit pulse.
+count is 0, ``coreN_req_ready`` is high again in the second cycle after the
+credit pulse, unless the port is disabled or its skid buffer is full.
 
 Power
 =====

@@ -313,7 +313,8 @@ and each cycle with ``coreN_rsp_credit`` high returns one. The core must have 8
 response entries and pulse ``coreN_rsp_credit`` once for each entry that it
 frees, in the cycle in which it receives the response or later, never before.
 It must never return more credits than it has received responses. When the count was 0,
-``coreN_req_ready`` can be high again in the second cycle after the pulse.
+``coreN_req_ready`` is high again in the second cycle after the pulse, unless
+the port is disabled or its skid buffer is full.
 
 Draw slots
 ==========
@@ -395,9 +396,10 @@ A burst has two beats, which carry the chunks as shown below.
 L2 must return exactly two beats for each read, in order, with ``axi_rlast`` on
 the second, and only for IDs that have a read outstanding. Beats of different
 IDs may interleave, and bursts may complete in any order. ``axi_rready`` is
-high except while the core domain is in reset, and for one cycle after a cycle
+high except while the core domain is in reset, and in the cycle after a cycle
 in which the block read a line that had to wait in the fill buffer (because the
-fill queue was full at its last beat) and a beat was accepted.
+fill queue was full at its last beat) and a beat was accepted. It stays low
+while such lines are read in consecutive cycles.
 
 Errors
 ------
@@ -527,8 +529,8 @@ The fields have the meanings below.
      - Bit b is 1 while bank b has a valid miss-status entry or a waiting
        replay.
    * - ``STATUS[4]``
-     - 1 while the fill path holds a queued or waiting line or a read is
-       outstanding.
+     - 1 while a read waits to be issued or is outstanding, or the fill path
+       holds a queued or waiting line.
    * - ``COUNTER_CLEAR[0]``
      - Writing 1 sets the six counters to 0. A clear wins over the events of
        its cycle.

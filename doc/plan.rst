@@ -451,7 +451,9 @@ every request accepted in or after the cycle of the pulse is kept. The rule
 that the cluster follows is given in the interface specification, Draw slots.
 
 The victim of a fill is an invalid way, else the pseudo-LRU way among the
-unpinned ways. Every pin update made in B2, by a hit or by a fill's targets, is
+unpinned ways. The walk steps around pinned ways, so the most recently used
+way is taken only when no other way is unpinned. Which of the other unpinned
+ways is taken is free. Every pin update made in B2, by a hit or by a fill's targets, is
 forwarded to the victim choice of a fill in B1 to the same set in that cycle.
 A pinned line is therefore never evicted, even by two fills to one set in
 consecutive cycles. When every way of the set is pinned, the fill is delivered
@@ -558,7 +560,7 @@ The loops then count as follows.
   cover the issues of cycles t to t + 5.
 * Miss credits. The pulse passes the bank output register, the spine register,
   the AR queue and back through the spine and bank input registers, about 6
-  cycles. Two credits give a bank one AR every 3 cycles.
+  cycles. Four credits give a bank two ARs every 3 cycles.
 * Core response credits. A hit accepted in cycle 0 is at the core in cycle 6.
   A core that frees the entry in that cycle pulses ``coreN_rsp_credit`` then,
   the port's input register holds it in cycle 7, and ready can rise in cycle 8.
@@ -574,15 +576,17 @@ Throughput
 ==========
 
 Each bank issues one request a cycle with the credits above, so the cache
-sustains 4 hits a cycle when requests spread over all banks and over at least
-4 ports, because a port takes one response a cycle.
+sustains 4 hits a cycle when at least 4 ports each read from their own bank,
+because a port takes one response a cycle. When each port's requests mix
+banks, head-of-line blocking at the ports lowers the rate.
 
 The AXI read data bus carries one beat a cycle, and a line is 2 beats, so the
 L2 side limits fills to one line every 2 cycles. The fill queue sustains that
 rate as derived in Fill path. The banks hold up to 4 x ``MSHR_ENTRIES`` = 52
-outstanding lines, which covers an L2 latency of up to 96 cycles at one line
-every 2 cycles. A miss stream confined to one bank is limited to one AR every
-3 cycles by its 2 miss credits. Consecutive lines fall in different banks, so a
+outstanding lines, which covers an L2 latency of up to 92 cycles, from the
+AR handshake to the first beat, at one line every 2 cycles. A miss stream
+confined to one bank is limited to two ARs every 3 cycles by its 4 miss
+credits. Consecutive lines fall in different banks, so a
 stream that spreads over two or more banks reaches the full rate.
 
 A port has at most 8 requests outstanding, its credit count. Each entry takes
@@ -1188,9 +1192,11 @@ tree stage was up to 11, 39 and 48 ps optimistic in three runs with 20 and
 30 ps, on register paths that the same sizing slows by 50 to 80 ps, so it
 keeps 50 ps. Global routing was 11 to 12 ps pessimistic with its 10 ps, which
 make the routed repair aim a little beyond the loss of detailed routing.
-Detailed routing and the ECO keep 5 ps of setup and 5% of the slew and
-capacitance limits, because the sign-off's extraction read one buffer input
-of the top 0.8% over the slew limit that the router's had read within it.
+Detailed routing keeps 5 ps of setup and 5% of the slew and capacitance
+limits, because the sign-off's extraction read one buffer input of the top
+0.8% over the slew limit that the router's had read within it. The ECO keeps
+5 ps of setup and 10% of the slew and capacitance limits, so it repairs to
+90% of each.
 
 .. list-table::
    :header-rows: 1

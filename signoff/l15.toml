@@ -82,7 +82,7 @@ what   = "constant_output"
 names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
           "axi_araddr[4]", "axi_araddr[5]", "axi_arlen", "axi_arsize",
           "axi_arburst", "axi_arcache", "axi_arprot"]
-reason = "every read is one aligned 64-byte line in two 256-bit incrementing beats, normal non-cacheable bufferable, unprivileged secure data (Interface, AXI read address channel)"
+reason = "every read is one aligned 64-byte line in two 256-bit incrementing beats, normal non-cacheable non-bufferable, unprivileged secure data (Interface, AXI read address channel)"
 
 [[allow]]
 what   = "unread_input"

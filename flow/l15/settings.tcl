@@ -60,7 +60,7 @@ set place(slvt_repair)       1
 # The placement repairs slew to half the limit here, not to 80%. For three in
 # four fill bus nets over 50 um, extraction read up to 1.6 times the slew that
 # the placement estimate gave (run 020), and the ECO repairs every extracted
-# slew over 256 ps, 80% of the 320 ps limit.
+# slew over 288 ps, 90% of the 320 ps limit.
 set margin(place,slew)       50
 
 # ----------------------------------------------------------------------------

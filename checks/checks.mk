@@ -23,12 +23,12 @@ CHECKS_PYTHON       ?= python3 -B
 
 OWN_CHECKS := own-check-flat-timing own-check-clock-tree own-check-utilization own-check-slvt \
               own-check-ir own-check-wire-cap own-check-preroute-slack own-check-scan \
-              own-check-reset-x
+              own-check-reset-x own-check-reset-paths
 
 OWN_CHECKS_BAD := own-check-flat-timing-bad own-check-flat-timing-scan-bad own-check-clock-tree-bad own-check-utilization-low-bad \
                   own-check-utilization-channel-bad own-check-slvt-bad own-check-ir-bad \
                   own-check-wire-cap-bad own-check-preroute-slack-bad own-check-scan-bad \
-                  own-check-reset-x-bad
+                  own-check-reset-x-bad own-check-reset-paths-arcs-bad own-check-reset-paths-slow-bad
 
 .PHONY: own-checks own-checks-bad own-checks-good own-check-scan-cut $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -125,6 +125,10 @@ own-check-reset-x:
 	$(call own_check,reset_x,$(CHECKS_PYTHON) checks/reset_x.py --data $(CHECKS_DATA) \
 	    --simulator "$(RESET_X_SIMULATOR)",600)
 
+own-check-reset-paths:
+	$(call own_check,reset_paths,$(CHECKS_PYTHON) checks/reset_paths.py --data $(CHECKS_DATA) \
+	    --threads $(CHECKS_THREADS) --jobs $(CHECKS_JOBS),900)
+
 # ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
@@ -183,6 +187,17 @@ own-check-reset-x-bad: build/l15/stamps/synth.done build/l15_bank/stamps/synth.d
 	$(call own_check_fails,reset_x,reset_x.bad,$(CHECKS_PYTHON) checks/reset_x.py \
 	    --case build/checks/reset_x/bad --simulator "$(RESET_X_SIMULATOR)",axi_arvalid is unknown)
 
+# The small top's constraints without the timer's clear and preset arcs must
+# fail for want of a path from presetn, and with pready loaded past its bound
+# for its delay.
+own-check-reset-paths-arcs-bad: kit
+	$(call own_check_fails,reset_paths,reset_paths.arcs.bad,$(CHECKS_PYTHON) checks/reset_paths.py \
+	    --case $(CHECKS_CASES)/reset_paths/no_arcs --case $(CHECKS_CASES)/reset_paths,no timed path from presetn)
+
+own-check-reset-paths-slow-bad: kit
+	$(call own_check_fails,reset_paths,reset_paths.slow.bad,$(CHECKS_PYTHON) checks/reset_paths.py \
+	    --case $(CHECKS_CASES)/reset_paths/slow_output --case $(CHECKS_CASES)/reset_paths,presetn to pready takes)
+
 # ----------------------------------------------------------------------------
 # Good cases
 # ----------------------------------------------------------------------------
@@ -195,5 +210,6 @@ own-checks-good:
 	    --case $(CHECKS_CASES)/utilization,300,utilization.good)
 	$(call own_check,scan_shift,$(CHECKS_PYTHON) checks/scan_shift.py --case $(CHECKS_CASES)/scan \
 	    --simulator "$(SCAN_SIMULATOR)",300,scan_shift.good)
+	$(call own_check,reset_paths,$(CHECKS_PYTHON) checks/reset_paths.py --case $(CHECKS_CASES)/reset_paths,300,reset_paths.good)
 
 .DEFAULT_GOAL := $(CHECKS_GOAL)

@@ -175,7 +175,22 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # The reset pins are asserted asynchronously and released through the
 # synchronizers, so they keep only a bound on their wire delay to the
-# registers. Their assertion also gates the handshake outputs directly, a
-# path that the outputs' own budgets cannot time.
+# registers.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Their assertion also reaches the handshake outputs, through each
+# synchronizer's asynchronous clear and the AND gates behind it, and those
+# outputs must be low at the edge that ends the cycle in which the pin falls.
+# The timer carries a clear or preset pin through to the flop's output only
+# with these arcs enabled. A reset pin is driven from a register of its clock,
+# so each path gets the period less the output's own budget, which the timer
+# subtracts from the bound: 549 ps to the core outputs and 429 ps to the L2
+# ones. The APB outputs (6.0 ns) and every output in shift (6.0 ns) would need
+# a bound of 10 ns, over the 909 ps that any maximum delay may take, so they
+# are timed by the project's own check of the reset paths instead.
+set ::sta_preset_clear_arcs_enabled 1
+if {$mode eq "func"} {
+    set core_gated [get_ports {core*_req_ready core*_rsp_valid axi_arvalid axi_rready}]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $core_gated
+}

@@ -625,7 +625,12 @@ is enabled while the reset is asserted, so no such flop misses its reset edge.
 The handshake outputs ``coreN_req_ready``, ``coreN_rsp_valid``,
 ``axi_arvalid`` and ``axi_rready`` are ANDed with the ``clk`` synchronizer
 output, and ``pready`` with the ``pclk`` one. Both assert asynchronously, so
-these outputs fall in the cycle in which the reset pin falls.
+these outputs fall in the cycle in which the reset pin falls, as long as the
+path from the pin through the synchronizer's asynchronous clear and the AND
+gate ends within what the output's budget leaves of that cycle. Port timing
+gives each path's bound, which counts from the pin; the delay outside the
+block, from the register that drives the pin, must fit in the margin that the
+routed path leaves, which the integration notes give.
 
 A core reset alone clears all ``clk``-domain state. The cache is empty, the
 counters are 0, CTRL is at its reset value and every credit counter is
@@ -1097,6 +1102,45 @@ and a minimum external delay of 0. Every path carries 5% OCV.
      - 10 ns
      - 4.0 ns
      - 5.97 ns
+
+A reset pin is driven from a register of its clock. Its assertion reaches the
+handshake outputs through the synchronizer's asynchronous clear, and each
+such path is bounded by the period less the output's external delay, counted
+from the pin (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 30
+
+   * - Path
+     - Mode
+     - Bound
+     - Timed by
+   * - ``rst_n`` to ``coreN_req_ready``, ``coreN_rsp_valid``
+     - func
+     - 909 - 360 = 549 ps
+     - constraints, sign-off
+   * - ``rst_n`` to ``axi_arvalid``, ``axi_rready``
+     - func
+     - 909 - 480 = 429 ps
+     - constraints, sign-off
+   * - ``presetn`` to ``pready``, ``pslverr``
+     - func
+     - 10 - 4.0 = 6.0 ns
+     - own check ``reset_paths``
+   * - either pin to every output above
+     - shift
+     - 10 - 4.0 = 6.0 ns
+     - own check ``reset_paths``
+
+The constraints give ``rst_n`` in func a maximum delay of one core period to
+these outputs, from which the timer takes each output's external delay. They
+cannot bound the other rows: a maximum delay is held to 909 ps, the
+specification's limit for crossings and asynchronous inputs, and a 6.0 ns
+bound behind a 4.0 ns output budget would need 10 ns. The own check times
+every row on the routed top at SS and FF and judges those two. A timer
+carries a flop's clear through to its output only with its clear and preset
+arcs enabled, which the constraints enable.
 
 Partition pins
 --------------

@@ -128,7 +128,11 @@ routing, ECO and final stages end with a check that stops on unconstrained
 endpoints, unclocked registers, ports without a delay, combinational loops,
 unconnected supply pins, and macros that are unplaced, turned, outside the
 core or overlapping. The top's ``rst_n`` and ``presetn`` are exempt from the
-input delay check, because they carry a maximum delay instead. The report
+input delay check, because they carry a maximum delay instead. The top's
+constraints enable the timer's clear and preset arcs, so every stage times
+and repairs the paths from those pins through the synchronizers'
+asynchronous clear to the handshake outputs (specification, Port timing).
+The report
 stage and the stages from the clock tree to the final database also write
 ``reports/STAGE.summary.rpt`` with the die, cell count, utilization, cells per
 Vt, worst and total slack per corner, clock latency and skew, and the count of
@@ -677,7 +681,13 @@ hold repair filled the channel between the SRAMs with buffers. After the tree
 each SRAM clock pin therefore moves up its branch to the earliest net that
 arrives at the slow corner no more than 50 ps ahead of the slice registers'
 mean (``tree(sram_lead)``), and the leaf buffers left without a load are
-removed. The lead keeps the flat spread over all sinks inside 100 ps.
+removed. The lead keeps the flat spread over all sinks inside 100 ps. The
+driver of the net that takes an SRAM pin was sized without it, so it is
+sized up along the kit's clock buffers until the slew at the SRAM pin is
+within the tree's 45 ps (``tree(max_slew)``). In run 043 the ``BUFx4`` that
+took ``u_fill1``'s pin gave it 74.5 ps of slew at SS, and ``u_axi_ar``'s
+valid register, on a leaf below that buffer, stood 51.3 ps after the port
+registers' mean, over the sign-off's 45.45 ps.
 
 Once the constraints count from the built tree, the top's tree is evened out
 against its 40 ps bound (``tree(even_skew)``). In run 022 the builder had

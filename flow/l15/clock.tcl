@@ -104,6 +104,30 @@ foreach {sram old new} $moves {
     }
 }
 estimate_parasitics -placement
+
+# A moved pin adds the SRAM's clock pin to the load of a net whose driver the
+# builder sized without it. In run 043 the BUFx4 that took u_fill1's pin gave
+# it 74.5 ps of slew at SS, and u_axi_ar's valid register, on a leaf below
+# that buffer, stood 51.3 ps after the port registers' mean, against the
+# sign-off's 45.45 ps. Each such driver is sized
+# up along the kit's clock buffers until the slew at the SRAM pin is within
+# tree(max_slew).
+foreach {sram old new} $moves {
+    set pin    [get_pins $sram/clk]
+    set driver [[$new getFirstOutput] getInst]
+    set at     [lsearch $kit(clock_buffers) [[$driver getMaster] getName]]
+    if {$at >= 0} {
+        foreach cell [lrange $kit(clock_buffers) [expr {$at + 1}] end] {
+            if {[get_property $pin slew_max] <= $tree(max_slew)} {
+                break
+            }
+            replace_cell [$driver getName] $cell
+            estimate_parasitics -placement
+        }
+    }
+    puts [format "clock: %s driven by %s (%s), slew %.1f ps" $sram [$driver getName] \
+        [[$driver getMaster] getName] [get_property $pin slew_max]]
+}
 foreach sram {u_fill0.u_macro u_fill1.u_macro} {
     set pin [get_pins $sram/clk]
     puts [format "clock: %s clock pin early %.1f late %.1f" $sram \

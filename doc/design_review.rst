@@ -571,3 +571,43 @@ error by cause (run 025) and the runs after it found the faults below.
        buffer at the top; the top's count fell to 1,049 and the bank's rose
        to 907, both over their bounds (932 and 906).
      - run 040; hold census of the release run
+
+Reset path review
+=================
+
+The interface specification and the integration notes promise that the
+handshake outputs are low from the cycle in which a reset pin falls. A
+review of the constraints against that promise found the fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A1
+     - The reset pins reach ``coreN_req_ready``, ``coreN_rsp_valid``,
+       ``axi_arvalid``, ``axi_rready``, ``pready`` and ``pslverr`` through
+       each synchronizer's asynchronous clear, but the constraints bounded
+       the pins only to registers, and the timers carry a flop's clear
+       through to its output only with their clear and preset arcs
+       enabled. No stage repaired those paths and the sign-off reported
+       none of them. Timed with the arcs on a build of release 1.2.2's
+       sources (run 042), the path from ``rst_n`` to ``core3_rsp_valid``
+       took 684.6 ps at SS, 135.6 ps past the 549 ps that the output's
+       budget leaves, and the one to ``axi_rready`` 558.0 ps against
+       429 ps.
+     - serious
+     - The top's constraints enable the clear and preset arcs and give
+       ``rst_n`` in func a maximum delay of one core period to the gated
+       outputs, less each output's budget (549 and 429 ps). The other
+       paths would need a 10 ns maximum delay, over the 909 ps that the
+       specification allows one, so the own check ``reset_paths`` judges
+       them against their 6.0 ns bounds. The bounds count from the pin: a
+       reset driven with a core input's 360 ps outside leaves 189 and
+       69 ps, which no path through a clear reaches, and the integration
+       notes list that as a miss.
+     - run 042; sign-off slack and ``reset_paths`` of the release run

@@ -280,7 +280,7 @@ Logic is built from LVT and RVT cells, and SLVT cells may make up at most 25%
 of the cells of each level. Synthesis reads LVT and RVT only. The layout
 stages bar SLVT unless the level's ``place(slvt_repair)`` allows it, which is
 0 for the bank and 1 for the top. Each stage summary stops the stage when the
-share is above the cap. Run 041 ended with 0% SLVT in the bank and 7.8% at the
+share is above the cap. Run 046 ended with 0% SLVT in the bank and 8.9% at the
 top, none of it in hold buffers.
 
 Wire parasitics
@@ -412,12 +412,11 @@ older engines 5.0% and 7.4%, with the 10th to 90th percentile narrowed from
 1.03-1.17 to 1.02-1.09 in the bank (run 025). The flow uses the older engine.
 The remaining gap is on the side of caution for setup: the routed repairs
 buy about 5 to 7% of wire capacitance that the sign-off does not see, which
-is part of why the final stage read setup 4.1 ps (bank) and 31.0 ps (top)
-below the sign-off in run 041. For hold the bank's final stage read the
-fast corner 1.2 ps worse than the sign-off (+3.8 ps against +5.0 ps); the
-top's read it 2.6 ps better (+9.0 ps against +6.4 ps), within the ECO's
-5 ps hold margin (release 1.2.1: 4.2 ps worse; release 1.2: 5.4 ps
-better).
+is part of why the final stage read setup 4.1 ps (bank) and 20.8 ps (top)
+below the sign-off in run 046. For hold the bank's final stage read the
+fast corner 1.2 ps worse than the sign-off (+3.8 ps against +5.0 ps), and
+the top's 3.6 ps worse (+3.0 ps against +6.6 ps; release 1.2.2: 2.6 ps
+better, release 1.2.1: 4.2 ps worse, release 1.2: 5.4 ps better).
 
 Stage margins
 =============
@@ -528,7 +527,7 @@ flow's global-route estimate with the extracted net of the same pins, and
 routed slack at the 200 worst routed endpoints. Nets that a repair after
 global routing split with a buffer keep their name on the driver's stub, so
 the wire check pairs a net only where both sides give it the same pins, by
-instance and pin name. The release run, run 041, gave the figures below.
+instance and pin name. The release run, run 046, gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +542,8 @@ instance and pin name. The release run, run 041, gave the figures below.
      - 65.1%
      - 90%
    * - ``l15``
-     - 19,383 (55 left out)
-     - 78.1%
+     - 18,963 (89 left out)
+     - 77.6%
      - 90%
 
 The pre-route figures give how much better than routed each stage reads
@@ -580,32 +579,36 @@ The pre-route figures give how much better than routed each stage reads
      - 0
    * - ``l15``
      - placement
-     - +188.4 ps
-     - +110.8 ps
-     - +38.9 ps
-     - 97
+     - +194.8 ps
+     - +130.8 ps
+     - +52.3 ps
+     - 104
    * -
      - clock tree
-     - +198.2 ps
-     - +70.5 ps
-     - +17.2 ps
-     - 43
+     - +208.2 ps
+     - +123.6 ps
+     - +48.6 ps
+     - 105
    * -
      - global route
-     - +156.8 ps
-     - +66.3 ps
-     - +16.8 ps
-     - 45
+     - +174.8 ps
+     - +101.4 ps
+     - +29.2 ps
+     - 75
 
 Neither target is met. In the bank 5 endpoints read up to 32.8 ps better at
 placement, SRAM outputs into the MSHR's tag fields, and the tree and global
 route stages meet the target; until release 1.2.1 placement read up to
 117 ps better, since the old clock plan set the registers behind clock gates
 60 ps ahead of the rest (run 040). At the top the fill bus, from the fill
-SRAMs to the spine fill registers, leads again (27 endpoints, +128.0 ps on
-the mean at placement, +88.9 ps at global routing, nearly all of it in the
-data path), and the partition class follows by count (109 endpoints,
-+28.5 ps at placement, +8.9 ps at global routing). The bus's wires run as a
+SRAMs to the spine fill registers, leads (45 endpoints, +124.8 ps on the
+mean at placement, +91.8 ps at global routing, nearly all of it in the data
+path); the spine's register paths follow (39 endpoints, +64.6 and +32.0 ps),
+then the partition class (62 endpoints, +19.2 and +6.9 ps) and the ports (54,
++20.9 and +0.5 ps). Three of the ports are the paths from ``rst_n`` to the
+handshake outputs, which read at most 16.5 ps better than routed at any
+stage.
+The bus's wires run as a
 dense bundle (61% of their capacitance coupling) that the estimates
 underprice. Release 1.2.1 turned ``u_fill0`` to face the spine and narrowed
 the ECO's slew margin, which took the bus down to 4 endpoints (run 038);
@@ -721,20 +724,20 @@ The measured trees are given below.
      - ``l15_bank``
      - ``l15``
    * - mean clock arrival at the registers, SS
-     - 167 ps at the port registers (run 041)
-     - 423 ps at the port registers (run 041)
+     - 167 ps at the port registers (run 046)
+     - 400 ps at the port registers (run 046)
    * - clock skew and port skew, sign-off
-     - 25.3 ps, 16.1 ps (run 041)
-     - 42.6 ps, 26.7 ps (run 041)
+     - 25.3 ps, 16.1 ps (run 046)
+     - 51.2 ps, 31.8 ps (run 046)
    * - clock pin slew, TT
-     - 37.3 ps (run 041)
-     - 42.1 ps (run 041)
+     - 37.3 ps (run 046)
+     - 44.9 ps (run 046)
    * - insertion from the ``clk`` pin, flat, SS
      -
-     - 481.1 ps (run 041)
+     - 461.5 ps (run 046)
    * - skew over all sinks of both levels, flat, SS
      -
-     - 53.3 ps (run 041)
+     - 53.4 ps (run 046)
 
 Power grid
 ==========
@@ -917,8 +920,8 @@ location. The walk is cut into the clock's chains at their stitched lengths,
 and the chains take the pieces in the order that keeps the wires from and to
 their ports shortest. The old scan wiring and the buffers that served only it
 are removed, and the new order is written to ``4_1_scan_chains.txt``. The
-counts of the release run (run 041) are given below. The top's chains grow
-by 4.7 mm because the walk follows the tree, not the shortest path.
+counts of the release run (run 046) are given below. The top's chains grow
+by 10.1 mm because the walk follows the tree, not the shortest path.
 
 .. list-table::
    :header-rows: 1
@@ -932,13 +935,13 @@ by 4.7 mm because the walk follows the tree, not the shortest path.
    * - hops between leaves
      - 2,329
      - 207
-     - 9,899
-     - 485
+     - 9,960
+     - 568
    * - hop length
      - 14.6 mm
      - 13.4 mm
-     - 42.2 mm
-     - 47.0 mm
+     - 37.8 mm
+     - 47.9 mm
    * - hold buffers on scan paths, routed
      - 481 (release 1.0)
      - 2

@@ -88,17 +88,18 @@ Clocks
 beside the cluster's clock root. ``pclk`` is asynchronous to ``clk``. Inside
 the block a root buffer stands in the west channel level with the ``clk``
 pin. The insertion delay from the ``clk`` pin to any sink is at most 595 ps
-and the skew over all sinks at most 100 ps. Run 041 measured 481.1 ps and
-53.3 ps at the slow corner, with both levels flat.
+and the skew over all sinks at most 100 ps. Run 046 measured 461.5 ps and
+53.4 ps at the slow corner, with both levels flat.
 
 The port delays of the block are referenced to the mean clock arrival at its
 port registers. The cores and the L2 port must clock their interface
 registers at that latency, within plus or minus 50 ps, so that they fall
-inside the block's skew window. The routed figures of run 041, which replace
-the planned 560 ps, are listed below; the port registers lie within 19 ps of
-the mean at the typical corner and within 27 ps at the slow one. Release
-1.2.1 (run 039) gave 413, 320 and 267 ps, release 1.2 (run 037) 417, 324
-and 271 ps, release 1.1 (run 024) 427, 329 and 274 ps.
+inside the block's skew window. The routed figures of run 046, which replace
+the planned 560 ps, are listed below; the port registers lie within 24 ps of
+the mean at the typical corner and within 32 ps at the slow one. Release
+1.2.2 (run 041) gave 423, 327 and 272 ps, release 1.2.1 (run 039) 413, 320
+and 267 ps, release 1.2 (run 037) 417, 324 and 271 ps, release 1.1 (run 024)
+427, 329 and 274 ps.
 
 .. list-table::
    :header-rows: 1
@@ -107,11 +108,11 @@ and 271 ps, release 1.1 (run 024) 427, 329 and 274 ps.
    * - Corner
      - Mean arrival at the port registers
    * - SS
-     - 423 ps
+     - 400 ps
    * - TT
-     - 327 ps
+     - 309 ps
    * - FF
-     - 272 ps
+     - 257 ps
 
 Port timing
 ===========
@@ -163,7 +164,9 @@ internal share is what remains after it and 27 ps of setup uncertainty.
 Hold is checked with a minimum external delay of 0 and 8 ps of uncertainty.
 Every path carries 5% OCV. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
 outputs load 3 fF. The paths between ``clk`` and ``pclk`` and from the reset
-pins to the registers are bounded at 909 ps and have no hold check.
+pins to the registers are bounded at 909 ps and have no hold check. The
+paths from the reset pins to the handshake outputs are bounded as given under
+Resets.
 
 Resets
 ======
@@ -194,6 +197,73 @@ From the cycle in which ``rst_n`` falls, ``coreN_req_ready``,
 ``coreN_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are low. From the
 cycle in which ``presetn`` falls, ``pready`` is low. With ``test_mode`` high
 the reset pins bypass the synchronizers and drive the resets directly.
+
+Each of these outputs falls through its synchronizer's asynchronous clear
+and an AND gate. It is low at the edge that ends the cycle in which the pin
+falls when the pin's fall, plus the path below, reaches it within what its
+budget leaves of the period. Each path's bound counts from the pin and is
+the period less the output's external delay; the routed delays below are
+the worst of each group, on the release layout with the sign-off's
+extraction (run 046, own check ``reset_paths``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 12 12 12 22
+
+   * - Path
+     - Mode
+     - Bound
+     - Routed, SS
+     - Routed, FF
+     - Timed by
+   * - ``rst_n`` to ``coreN_req_ready``, ``coreN_rsp_valid``
+     - func
+     - 549 ps
+     - 481.0 ps
+     - 301.3 ps
+     - constraints, sign-off
+   * - ``rst_n`` to ``axi_arvalid``, ``axi_rready``
+     - func
+     - 429 ps
+     - 390.7 ps
+     - 251.9 ps
+     - constraints, sign-off
+   * - ``presetn`` to ``pready``, ``pslverr``
+     - func
+     - 6.0 ns
+     - 311.4 ps
+     - 148.3 ps
+     - own check
+   * - either pin to every output above
+     - shift
+     - 6.0 ns
+     - 481.0 ps
+     - 301.3 ps
+     - own check
+
+The sign-off does not time the last two rows: a maximum delay may not
+exceed 909 ps, and a 6.0 ns bound behind a 4.0 ns output budget would need
+10 ns, so the own check ``reset_paths`` times them on the routed top at SS
+and FF and holds them to their bounds.
+
+The delay outside the block, from the register that drives a reset pin to
+the pin, must fit in what the routed path leaves: at SS
+38.3 ps for the L2 outputs, 68.0 ps for the core outputs and
+5.69 ns for the APB ones, counted from the clock edge at the mean register
+arrival as the port budgets are. A later fall reaches the outputs within the
+next cycle, so they are low from that cycle on. This is a miss against a
+reset pin driven like a core input: with 360 ps outside, the core outputs
+would need their paths within 189 ps and the L2 outputs within 69 ps, while
+the synchronizer's clear alone takes 75.1 ps to its output at SS and the
+wire from the south-west corner crosses the die. A cluster that drives
+``rst_n`` that way must let the cores and the L2 port see the handshake
+outputs high in the cycle in which ``rst_n`` falls.
+
+The hand-off constraints enable the timer's clear and preset arcs (``set
+sta_preset_clear_arcs_enabled 1``, written by the layout tool's timer with
+the constraints); a timer without them finds none of these paths through a
+clear. The Liberty views hold arcs from ``rst_n`` and ``presetn`` to these
+outputs.
 
 An APB access to a cluster whose core domain is held in reset waits, with
 ``pready`` low, until the reset ends, and is then performed once. The APB bus
@@ -283,9 +353,9 @@ The power figures are listed below.
    * - fill SRAMs, 2 x ``fakeram7_64x256``
      - 6 mW each, 12 mW
    * - each partition, workload, TT
-     - 58.9 mW (run 041)
+     - 58.9 mW (run 046)
    * - whole block, workload, TT
-     - 272.0 mW (run 041)
+     - 271.8 mW (run 046)
 
 The SRAM figures are taken as given, not characterized.
 
@@ -339,7 +409,7 @@ The SRAM timing views of the kit are typical only (0.70 V, 25 C), so SRAM
 arcs and their setup and hold checks carry a 10% derate at every corner.
 Every figure that rests on them is an estimate. This covers the SRAM arcs of
 the Liberty models at SS and FF, the paths into and out of the SRAMs (the
-top's hold slack is +6.4 ps at FF in run 041), and the SRAM
+top's hold slack is +6.6 ps at FF in run 046), and the SRAM
 power behind the IR figures.
 
 Scan
@@ -390,29 +460,36 @@ is handed off with those open targets and the weaknesses below. The release
      - Run
    * - wire capacitance after global routing against extraction, nets over
        20 um within 15%
-     - 65.1% (bank), 78.1% (top)
+     - 65.1% (bank), 77.6% (top)
      - 90%
-     - 041
+     - 046
    * - pre-route slack of the 200 worst routed endpoints, better than
        routed, worst at placement, clock tree and global route
-     - bank +32.8, -7.4 and -5.1 ps; top +188.4, +198.2 and +156.8 ps
+     - bank +32.8, -7.4 and -5.1 ps; top +194.8, +208.2 and +174.8 ps
      - 30 ps
-     - 041
+     - 046
    * - hold slack at FF
-     - top +6.4 ps, bank +5.0 ps, at the hold repair's own margin; the SRAM
+     - top +6.6 ps, bank +5.0 ps, at the hold repair's own margin; the SRAM
        checks carry their 10% derate
      - at least 0 ps, met
-     - 041
+     - 046
    * - hold buffers
-     - 1,049 at the top (443 on input ports), 907 in the bank (445 on input
+     - 769 at the top (435 on input ports), 907 in the bank (445 on input
        ports)
-     - at most 932 and 906 (10% above release 1.1)
-     - 041
+     - at most 932 and 906 (10% above release 1.1); the bank's is over by 1
+     - 046
+   * - handshake outputs after a reset pin falls
+     - low at the next edge only when the pin falls within 38.3 ps (L2
+       outputs) or 68.0 ps (core outputs) of the clock edge at SS; a reset
+       driven like a core input, 360 ps into the cycle, leaves them high
+       into the next cycle
+     - low from the cycle in which the pin falls
+     - 046
    * - design rule deck
      - 250 of the top's 1,248 windows and 42 of the bank's 207, a sample,
        not the whole die
      - whole die
-     - 041
+     - 046
 
 The spine grew from the planned 52 um to 81 um so that global routing of the
 top had no overflow (run 005), which makes the die 1.85:1 instead of the

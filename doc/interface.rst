@@ -577,7 +577,10 @@ The resets have the minimum lengths below.
 Either reset may be asserted at any time and released in any order. From the
 cycle in which ``rst_n`` falls, ``coreN_req_ready``, ``coreN_rsp_valid``,
 ``axi_arvalid`` and ``axi_rready`` are low. From the cycle in which ``presetn``
-falls, ``pready`` is low.
+falls, ``pready`` is low. This holds when the pin falls early enough in the
+cycle: the integration notes (Resets) give the bound of each path from a
+reset pin to these outputs, its routed delay, and the latest fall that the
+outputs follow in the same cycle.
 
 A core reset alone drops the requests in flight without a response, empties the
 cache, clears the counters, sets CTRL to its reset value and reloads every

@@ -620,3 +620,84 @@ file; slacks are the sign-off's where it ran, else the flow's own reports.
      - 0
      - 0 (deck), 0 (router)
      - 475.20 x 257.04 um
+   * - 042
+     - ``l15``
+     - before: release 1.2.2's sources at four threads, sign-off of parasitics and slack, PASS; no path from a reset pin reported
+     - +47.2 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 042
+     - ``l15``
+     - after: reset pins bounded to the gated outputs, clear arcs on, sign-off of parasitics, slack and limits, PASS
+     - +32.6 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 043
+     - ``l15_bank``
+     - record run, sign-off whole, PASS; figures not kept
+     - +60.4 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 043
+     - ``l15``
+     - record run, sign-off whole, FAIL on port skew (51.3 ps against 45.45 ps)
+     - +32.6 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um
+   * - 044
+     - ``l15``
+     - trial, SRAM clock drivers sized up, sign-off of parasitics, slack, clocks and limits, PASS
+     - +33.8 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - not run
+     - 475.20 x 257.04 um
+   * - 045
+     - ``l15_bank``
+     - record run, sign-off whole, PASS
+     - +60.4 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 045
+     - ``l15``
+     - record run, sign-off whole, PASS
+     - +33.8 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um
+   * - 046
+     - ``l15_bank``
+     - release 1.2.3, sign-off whole, release bars, PASS
+     - +60.4 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 227.23 x 88.02 um
+   * - 046
+     - ``l15``
+     - release 1.2.3, sign-off whole, release bars, PASS
+     - +33.8 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0 (deck), 0 (router)
+     - 475.20 x 257.04 um

@@ -12,99 +12,105 @@ replacement. It is hardened on ASAP7 at 1.1 GHz as a bank partition
 
 The routed bank partition is in [doc/images/l15_bank_routed.png](doc/images/l15_bank_routed.png), generated with the top's picture by `make pictures`.
 
-## Release 1.2.2
+## Release 1.2.3
 
-Release 1.2.2 is commit 4099475. Run 041 built it from a clean clone with an
-empty build folder, at eight threads, and signed off both levels with the
-release bars (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, then
-`make handoff THREADS=8`):
+Release 1.2.3 is commit 38664e5. Run 046 built it from a clean clone
+with an empty build folder, at eight threads, and signed off both levels
+with the release bars (`make signoff THREADS=8 SIGNOFF_FLAGS=--release`,
+then `make handoff THREADS=8`):
 
     SIGNOFF PASS l15_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS l15: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-`make signoff` then ends in error, as it did for releases 1.0 to 1.2.1,
+`make signoff` then ends in error, as it did for releases 1.0 to 1.2.2,
 because two of the project's own checks fail: `wire_cap` and
 `preroute_slack`, the two correlation targets of the hand-off's done
 condition. The project defines the block as signed off only when `make
-signoff` passes, so release 1.2.2 is not signed off by that definition
+signoff` passes, so release 1.2.3 is not signed off by that definition
 either.
 
-Release 1.2.2 is release 1.2.1 with the clocks of the stages before the
-tree taken from the routed trees, and one more hold repair at global
-routing (runs/040_clock_plan.rst); the RTL, the testbench and the floorplan
-are those of release 1.2.1.
+Release 1.2.3 is release 1.2.2 with the reset pins' paths to the handshake
+outputs bounded and timed (runs/042_reset_paths.rst,
+runs/043_port_skew.rst); the RTL, the testbench and the floorplan are those
+of release 1.2.2.
 
-* **The clock plan had drifted.** Before the tree the clocks are ideal, with
-  planned arrivals from runs 012 and 013: 475 ps at the top's registers,
-  395 ps at its clock gates, 270 ps at the partitions. Run 038's routed
-  trees give 412, 348 and 231 ps (bank: 180 and 120 ps, not 190 and 130).
-  The plan now takes these.
-* **A gate's latency reached its registers.** The constraints set the gates'
-  arrival on their clock pins, and the timers carried it to every register
-  behind them: 12,954 of the top's 15,115 registers stood 80 ps ahead of the
-  rest at placement, a skew that the routed tree does not have. Every
-  register's clock pin now gets the registers' own arrival, and the second
-  reading of the constraints after the tree unsets it.
-* **A partition's own tree came off twice.** The timers take an ideal
-  latency at a partition's clock pin as the latency to its registers and
-  take the bank view's tree (177 ps) off it, while the plan meant the pin:
-  partition outputs launched 177 ps early at placement. The pin now gets the
-  top's share plus the view's tree, late and early. The own check
-  `preroute_slack` had hidden these paths altogether at placement, since its
-  timer looked the tree up at the 4 ns slew of the unbuffered clock net; it
-  now gives the pins the ideal slew, as the flow's timer does.
-* **Hold before setup at global routing.** The setup repair's own hold pass
-  padded every end that missed hold on opening the stage, with any buffer
-  (235 of the top's 412 hold buffers there in release 1.2.1). The flow's hold
-  repair now runs first as well.
+* **The reset pins' paths to the handshake outputs were untimed.** The
+  handshake outputs are ANDed with the reset synchronizers' outputs, which
+  clear asynchronously with the pins, so that they are low from the cycle in
+  which a reset pin falls. No constraint bounded those paths and the timers
+  did not carry a flop's clear through to its output, so no stage repaired
+  them and the sign-off reported none. On release 1.2.2's layout the path
+  from `rst_n` to `core3_rsp_valid` took 684.6 ps at SS against the 549 ps
+  that the output's budget leaves, and the one to `axi_rready` 558.0 ps
+  against 429 ps (run 042).
+* **Now bounded.** The top's constraints enable the timer's clear and
+  preset arcs and give `rst_n` in func a maximum delay of one core period to
+  the gated outputs, less each output's budget: 549 ps to the core outputs
+  and 429 ps to the L2 ones, counted from the pin. The flow repairs them and
+  the sign-off times them at SS and FF. `presetn` to `pready` and `pslverr`,
+  and every such path in shift, would need a 10 ns maximum delay, over the
+  specification's 909 ps limit, so a new own check, `reset_paths`, times them
+  against their 6.0 ns bounds. The bounds and routed figures are in the
+  integration notes (Resets).
+* **A clock driver sized for its load.** With the new layout the tree's move
+  of `u_fill1`'s clock pin up its branch loaded a `BUFx4`, whose other leaf
+  put `u_axi_ar`'s valid register 51.3 ps after the port registers' mean,
+  and the record run failed the sign-off's port skew (run 043). The driver of
+  each net that takes an SRAM pin is now sized up until the pin's slew is
+  within the tree's 45 ps.
+* **Specification corrections.** The specification, the interface
+  specification and the integration notes now state what the block does on
+  `axi_rready` after parked reads, the L2 latency that the 52 entries cover
+  (92 cycles from the AR handshake to the first beat), the rate of one bank's
+  misses (two ARs every 3 cycles with 4 credits), when ready returns after a
+  credit pulse, the first APB transfer's wait states, `STATUS[4]`, the
+  traffic that sustains 4 hits a cycle, the victim walk around pinned ways,
+  and the ECO's slew and capacitance margins (10%).
 
-The design review lists these faults as K8 to K10 (doc/design_review.rst,
-Correlation review), with their fixes and runs.
+The design review lists the reset path fault as A1 (doc/design_review.rst,
+Reset path review).
 
 The table below compares the release runs against the targets of release
-1.2 (runs/024_release.rst, runs/037_release.rst, runs/039_release.rst,
-runs/041_release.rst); the hold buffers are counted by `make hold-census`.
+1.2 (runs/024_release.rst, runs/039_release.rst, runs/041_release.rst,
+runs/046_release.rst); the hold buffers are counted by `make hold-census`.
 
-| Figure | Release 1.1 (run 024) | Release 1.2 (run 037) | Release 1.2.1 (run 039) | Release 1.2.2 (run 041) | Target | Met by 1.2.2 |
+| Figure | Release 1.1 (run 024) | Release 1.2.1 (run 039) | Release 1.2.2 (run 041) | Release 1.2.3 (run 046) | Target | Met by 1.2.3 |
 |---|---|---|---|---|---|---|
-| `wire_cap`, share of nets over 20 um within 15% of extraction | bank 67.2%, top 77.2% | bank 66.7%, top 76.4% | bank 66.7%, top 77.8% | bank 65.1%, top 78.1% | at least 90% | no |
-| `preroute_slack`, worst endpoint over routed at placement, tree, global route | bank +79.9 ps at placement; top +133.0, +146.6, +139.1 ps | bank +117.1, +25.1, -15.2 ps; top +143.6, +172.9, +139.2 ps | bank +117.1, +25.1, -15.2 ps; top +140.8, +206.1, +156.5 ps | bank +32.8, -7.4, -5.1 ps; top +188.4, +198.2, +156.8 ps | at most +30 ps | no (bank: 5 endpoints at placement) |
-| Endpoints over 30 ps at placement, tree, global route | | bank 24, 0, 0; top 130, 63, 72 | bank 24, 0, 0; top 158, 62, 73 | bank 5, 0, 0; top 97, 43, 45 | none | no |
-| Fill bus endpoints among the top's 200 worst | | 34 | 4 | 27 | | |
-| Bank cell area, workload power at TT | 4,395.5 um2, 58.979 mW | 4,387.1 um2, 58.974 mW | 4,387.1 um2, 58.974 mW | 4,396.5 um2, 58.934 mW | at most 2% above 1.1 | yes (0.0%, -0.1%) |
-| Top cell area, workload power at TT | 9,104.9 um2, 271.75 mW | 9,122.8 um2, 271.65 mW | 9,119.1 um2, 271.75 mW | 9,133.1 um2, 272.04 mW | at most 2% above 1.1 | yes (+0.3%, +0.1%) |
-| Hold buffers | bank 824, top 848 | bank 827, top 890 | bank 827, top 1,090 | bank 907, top 1,049 | at most 10% above 1.1 (906, 932) | no: bank by 1, top by 117 |
+| `wire_cap`, share of nets over 20 um within 15% of extraction | bank 67.2%, top 77.2% | bank 66.7%, top 77.8% | bank 65.1%, top 78.1% | bank 65.1%, top 77.6% | at least 90% | no |
+| `preroute_slack`, worst endpoint over routed at placement, tree, global route | bank +79.9 ps at placement; top +133.0, +146.6, +139.1 ps | bank +117.1, +25.1, -15.2 ps; top +140.8, +206.1, +156.5 ps | bank +32.8, -7.4, -5.1 ps; top +188.4, +198.2, +156.8 ps | bank +32.8, -7.4, -5.1 ps; top +194.8, +208.2, +174.8 ps | at most +30 ps | no (bank: 5 endpoints at placement) |
+| Endpoints over 30 ps at placement, tree, global route | | bank 24, 0, 0; top 158, 62, 73 | bank 5, 0, 0; top 97, 43, 45 | bank 5, 0, 0; top 104, 105, 75 | none | no |
+| Fill bus endpoints among the top's 200 worst | | 4 | 27 | 45 | | |
+| Bank cell area, workload power at TT | 4,395.5 um2, 58.979 mW | 4,387.1 um2, 58.974 mW | 4,396.5 um2, 58.934 mW | 4,396.5 um2, 58.934 mW | at most 2% above 1.1 | yes (0.0%, -0.1%) |
+| Top cell area, workload power at TT | 9,104.9 um2, 271.75 mW | 9,119.1 um2, 271.75 mW | 9,133.1 um2, 272.04 mW | 9,134.2 um2, 271.76 mW | at most 2% above 1.1 | yes (+0.3%, 0.0%) |
+| Hold buffers | bank 824, top 848 | bank 827, top 1,090 | bank 907, top 1,049 | bank 907, top 769 | at most 10% above 1.1 (906, 932) | no: bank by 1; top met |
 | Hold buffers off the kit's list | bank 30, top 4 (`BUFx4`) | none | none | none | none | yes |
-| Every sign-off figure and own check of 1.1 | met | met | met | met; bank setup +60.4 ps, top +47.2 ps, hold +5.0 and +6.4 ps | still met | yes |
+| Every sign-off figure and own check of 1.1 | met | met | met | met; bank setup +60.4 ps, top +33.8 ps, hold +5.0 and +6.6 ps | still met | yes |
+| Reset pins to the handshake outputs, worst routed at SS | not timed | not timed | not timed (684.6 ps to `core3_rsp_valid` against 549 ps, run 042) | 481.0 ps against 549 ps (core), 390.7 ps against 429 ps (L2), 311.4 ps against 6.0 ns (APB) | within the bounds | yes |
 
-The clock plan took the bank's placement gap from +117.1 to +32.8 ps and
-gave both levels more setup slack (bank +35.7 to +60.4 ps, top +34.9 to
-+47.2 ps). The top's pre-route gap fell on the mean at placement and the
-tree (+49.1 and +20.6 ps to +38.9 and +17.2 ps; global route +13.4 to
-+16.8 ps) and in endpoints over 30 ps, but not at the worst: the fill bus is back among the top's worst endpoints (27),
-since the old plan's 80 ps between the gated spine fill registers and the
-fill SRAMs had made the placement repair work on it, and the estimates
-still read its crowded wires too fast. The hold buffers stay over their
-bounds, now at both levels: the top's global route stage puts in 1 (release
-1.2.1: 412), but the tree stage more (1,028 against 677), and the bank's
-SRAM pins and input ports take 110 and 61 more than in release 1.2.1.
+The reset paths cost the top 13.4 ps of setup slack (+47.2 to +33.8 ps);
+hold rose from +6.4 to +6.6 ps. The top's hold buffers fell from 1,049 to
+769, below their bound again, most of the fall on the fill SRAMs' inputs
+(311 to 123), whose clock drivers were sized up; why the count fell that far
+was not traced. The bank's stay one over. The top's pre-route gap grew (mean at
+global routing +16.8 to +29.2 ps), led by the fill bus as before.
 
-### Figures of release 1.2.2
+### Figures of release 1.2.3
 
-Every figure below comes from run 041; `runs/signoff.csv` holds the
-sign-off's, recorded by run 040, which run 041 matched figure for figure.
+Every figure below comes from run 046; `runs/signoff.csv` holds the
+sign-off's, recorded by run 045, which run 046 matched figure for figure.
 
 | Target | Limit | `l15_bank` | `l15` | Met |
 |---|---|---|---|---|
-| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +60.4 ps | +47.2 ps | yes |
-| Hold slack at FF, 8 ps uncertainty, SRAM checks derated 10% | at least 0 | +5.0 ps | +6.4 ps | yes |
-| Setup slack in shift, 10 ns, `scan_en` timed as data | at least 0 | +4.63 ns | +428.5 ps | yes |
-| Flat timing, both netlists with each copy's parasitics, func and shift | setup and hold at least 0 | | +47.4 ps setup (SS), +4.1 ps hold (FF); `scan_en` reaches all 42,765 scan enables | yes |
-| Clock insertion from the corner pin, flat | at most 595 ps | | 481.1 ps (SS) | yes |
-| Clock skew over all sinks, flat | at most 100 ps | | 53.3 ps (SS) | yes |
-| Port register skew about the mean, SS | at most 45.45 ps | 16.1 ps | 26.7 ps | yes |
-| Clock slew at register pins, TT | at most 60 ps | 37.3 ps | 42.1 ps | yes |
-| SLVT share of cells | at most 25% | 0% | 7.8% | yes |
+| Setup slack at SS, 909 ps, 5% OCV, 27 ps uncertainty | at least 0 | +60.4 ps | +33.8 ps | yes |
+| Hold slack at FF, 8 ps uncertainty, SRAM checks derated 10% | at least 0 | +5.0 ps | +6.6 ps | yes |
+| Setup slack in shift, 10 ns, `scan_en` timed as data | at least 0 | +4.63 ns | +590.6 ps | yes |
+| Reset pins to the handshake outputs at SS: `rst_n` in func (sign-off), `presetn` and shift (own check `reset_paths`) | 549 ps (core), 429 ps (L2), 6.0 ns | | 481.0 ps, 390.7 ps, 311.4 ps; shift 481.0 ps | yes |
+| Flat timing, both netlists with each copy's parasitics, func and shift | setup and hold at least 0 | | +33.8 ps setup (SS), +5.1 ps hold (FF); `scan_en` reaches all 42,765 scan enables | yes |
+| Clock insertion from the corner pin, flat | at most 595 ps | | 461.5 ps (SS) | yes |
+| Clock skew over all sinks, flat | at most 100 ps | | 53.4 ps (SS) | yes |
+| Port register skew about the mean, SS | at most 45.45 ps | 16.1 ps | 31.8 ps | yes |
+| Clock slew at register pins, TT | at most 60 ps | 37.3 ps | 44.9 ps | yes |
+| SLVT share of cells | at most 25% | 0% | 8.9% | yes |
 | Partition utilization (cells, taps and macros over the core) | 53%, 50 to 56% accepted | 54.1% | | yes |
 | Plain channels at the top | at most 12 um | | 10.4 um west and centre, 11.0 and 2.0 um at the fill SRAMs; wider gaps hold 15 to 26% logic | yes |
 | Die area | at most 122,150 um2 | | 122,145 um2 | yes |
@@ -112,32 +118,47 @@ sign-off's, recorded by run 040, which run 041 matched figure for figure.
 | Hit latency, pin to pin | at most 8 cycles | 6 | 6 | yes |
 | Sustained hits over all banks | at least 4.0 a cycle | 4.000 | 4.000 | yes |
 | Sustained line fills | at least 0.5 a cycle | 0.500 | 0.500 | yes |
-| Wire capacitance after global route within 15% of extraction | 90% of nets over 20 um | 65.1% | 78.1% | no |
-| Pre-route slack of the 200 worst endpoints against routed, worst / 90th percentile at placement, tree, global route | at most 30 ps better | +32.8 / +22.6, -7.4 / -12.2, -5.1 / -7.9 ps (5 endpoints over at placement) | +188.4 / +110.8, +198.2 / +70.5, +156.8 / +66.3 ps (97, 43 and 45 endpoints over) | no |
+| Wire capacitance after global route within 15% of extraction | 90% of nets over 20 um | 65.1% | 77.6% | no |
+| Pre-route slack of the 200 worst endpoints against routed, worst / 90th percentile at placement, tree, global route | at most 30 ps better | +32.8 / +22.6, -7.4 / -12.2, -5.1 / -7.9 ps (5 endpoints over at placement) | +194.8 / +130.8, +208.2 / +123.6, +174.8 / +101.4 ps (104, 105 and 75 endpoints over) | no |
 | Scan chains flush a pattern | every chain | 4 chains | 21 chains with the banks' | yes |
 | Control outputs known after reset, four-state netlist | no X | | none unknown | yes |
 | DRC and LVS | clean | clean (deck on 42 of 207 windows) | clean (deck on 250 of 1,248 windows) | yes |
 | Router violations | none | 0 | 0 | yes |
-| Synthesized cells | planned 23,000 and 16,000 | 23,349 | 36,767 (own) | top over its estimate |
+| Synthesized cells | planned 23,000 and 16,000 | 23,349 | 36,967 (own) | top over its estimate |
 
 The die is 475.2 by 257.04 um (ratio 1.85:1), with partitions of 227.2 by
 88.0 um placed 2x2 around an 81 um spine. Total power on the workload is
-272.04 mW at the typical corner, 58.93 mW of it in each partition. SRAM
+271.76 mW at the typical corner, 58.93 mW of it in each partition. SRAM
 figures rest on typical-only timing views and are estimates. A fill reaches
 the cores 9 cycles after its last AXI beat.
 
 ### Open items
 
-| Item | Figure in run 041 | Cause |
+| Item | Figure in run 046 | Cause |
 |---|---|---|
-| Wire capacitance after global routing (`signoff/pending`) | 65.1% (bank) and 78.1% (top) of nets within 15%, against 90% | The global route's lengths are right; the capacitance per um follows each net's coupling to its neighbours. A table fitted with crowding factors on the global route's usage came nearer (72.7% and 78.4%), but nets of equal crowding still spread by about 20%, and that table made the top's global route stage pad misses that no other stage saw, so it is not in use (runs 025 to 035, fourth attempt). The check does not pair nets that a routed repair split (55 at the top). |
-| Pre-route slack (`signoff/pending`) | bank +32.8 ps at placement (5 endpoints over); top +188.4, +198.2 and +156.8 ps (97, 43 and 45 endpoints over) | The bank's 5 run from one tag SRAM's output (`u_tag3`) into one MSHR entry's tag field, 31.6 to 32.8 ps better at placement. At the top the fill bus leads again (27 endpoints, +128.0 ps on the mean at placement, nearly all of it in the data path of its crowded wires), and the partition class follows by count (109 endpoints, +28.5 ps). Margins derived from the gaps met the bank's later stages but broke the top (runs 027, 028). |
-| Hold buffers over the bound | bank 907 against 906, top 1,049 against 932 | The counts move by a hundred or more with any change of the layout (runs 038 and 040: 973 to 1,164 at the top among the trials that kept the hold margins). The top's input ports take 443, its register paths 293 and its SRAM pins 311; the bank's SRAM pins 446 and input ports 445. |
-| Hold buffers on input ports | 443 at the top, 445 in the bank | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited (runs/021_hold_buffers.rst); in run 038's layout the capture register of `axi_rdata[67]` had its clock 41 ps after the reference's at FF, and its path 110 ps of buffers for about 32 ps needed (run 040). |
-| Thin hold margins | top +6.4 ps, bank +5.0 ps at FF | Hold repair pads to its own margin and no further. The top's final stage reads hold 2.6 ps better than the sign-off, within the ECO's 5 ps margin. |
-| Fragile top | the top's setup after the ECO fell to -231.8 ps on a bank whose views moved by a few ps (run 028) | The output paths of `u_rsp_net`'s port registers in the middle of the spine and the last net into `u_axi_ar.ar` in the fill region are long; how far the repairs close them depends on small changes. |
+| Wire capacitance after global routing (`signoff/pending`) | 65.1% (bank) and 77.6% (top) of nets within 15%, against 90% | The global route's lengths are right; the capacitance per um follows each net's coupling to its neighbours. A table fitted with crowding factors on the global route's usage came nearer (72.7% and 78.4%), but nets of equal crowding still spread by about 20%, and that table made the top's global route stage pad misses that no other stage saw, so it is not in use (runs 025 to 035, fourth attempt). The check does not pair nets that a routed repair split (89 at the top). |
+| Pre-route slack (`signoff/pending`) | bank +32.8 ps at placement (5 endpoints over); top +194.8, +208.2 and +174.8 ps (104, 105 and 75 endpoints over) | The bank's 5 run from one tag SRAM's output (`u_tag3`) into one MSHR entry's tag field, 31.6 to 32.8 ps better at placement. At the top the fill bus leads (45 endpoints, +124.8 ps on the mean at placement, nearly all of it in the data path of its crowded wires), then the spine's register paths (39, +64.6 ps). Margins derived from the gaps met the bank's later stages but broke the top (runs 027, 028). |
+| Reset pins driven late in the cycle | the handshake outputs follow a reset pin in the same cycle only if it falls within 38.3 ps (L2 outputs) or 68.0 ps (core outputs) of the clock edge at SS | The bounds count from the pin. A reset driven like a core input, 360 ps into the cycle, would need 189 ps to the core outputs and 69 ps to the L2 ones, while the synchronizer's clear alone takes 75.1 ps at SS and the wire from the south-west corner crosses the die: for such a reset the outputs fall one cycle late (integration notes, Resets). |
+| Reset paths outside the sign-off | `presetn` to `pready` and `pslverr` in func, 311.4 ps at SS; both reset pins to every gated output in shift, 481.0 ps at SS; bound 6.0 ns each | A 6.0 ns bound behind a 4.0 ns output budget needs a 10 ns maximum delay, over the specification's 909 ps limit for one, so the constraints cannot hold these paths and the sign-off does not time them; the own check `reset_paths` does, at SS and FF. |
+| Hold buffers over the bound | bank 907 against 906 | The counts move by a hundred or more with any change of the layout (runs 038 and 040: 973 to 1,164 at the top among the trials that kept the hold margins; 769 in run 046). The bank's SRAM pins take 446 and its input ports 445. |
+| Hold buffers on input ports | 435 at the top, 445 in the bank | An input's minimum delay counts from the reference register's early clock and the capture from the port register's late clock, with no common path credited (runs/021_hold_buffers.rst); in run 038's layout the capture register of `axi_rdata[67]` had its clock 41 ps after the reference's at FF, and its path 110 ps of buffers for about 32 ps needed (run 040). |
+| Thin hold margins | top +6.6 ps, bank +5.0 ps at FF | Hold repair pads to its own margin and no further. The top's final stage reads hold 3.6 ps worse than the sign-off. |
+| Fragile top | the top's setup after the ECO fell to -231.8 ps on a bank whose views moved by a few ps (run 028); the reset bound moved a port register's clock leaf past the port skew limit (run 043) | The output paths of `u_rsp_net`'s port registers in the middle of the spine and the last net into `u_axi_ar.ar` in the fill region are long; how far the repairs close them depends on small changes. |
 | Rings of wire | one trial of run 040 stopped in the final stage on two rings of wire on clock leaves | The fill stage routes such nets again; in that trial the router drew the rings again. The release's layouts have none. |
 | Sampled design rule deck | 250 of the top's 1,248 windows, 42 of the bank's 207 | The sign-off's deck samples the windows of a die; `--seed` draws others. |
+
+## Release 1.2.2
+
+Release 1.2.2 is commit 4099475, built and signed off by run 041 with the
+same commands (runs/041_release.rst). It took the clocks of the stages
+before the tree from the routed trees, gave every register pin the
+registers' planned arrival and each partition pin the top's share plus the
+view's tree, and ran the hold repair before the setup repair at global
+routing (runs/040_clock_plan.rst). Its top setup slack was +47.2 ps and its
+hold buffers 1,049 (bank 907). The paths from its reset pins to the
+handshake outputs were not timed: timed on a build of its sources, the one
+from `rst_n` to `core3_rsp_valid` took 684.6 ps at SS against the 549 ps
+that release 1.2.3 bounds it to (run 042).
 
 ## Release 1.2.1
 
@@ -218,7 +239,10 @@ one clean clone of the release commit, with the SRAMs' setup and hold checks
 derated. The hold buffers are repaired at their causes, drawn from the kit's
 list alone, and counted by class, stage and cell. The east end of the spine
 is laid out from its data flow, both fill SRAMs facing west, and no plain
-channel is wider than 12 um.
+channel is wider than 12 um. The paths from the reset pins through the
+synchronizers' asynchronous clear to the handshake outputs are bounded from
+the pin and timed: `rst_n` in func by the constraints and the sign-off at SS
+and FF, `presetn` and both pins in shift by the own check `reset_paths`.
 `scan_en` is timed as data in `shift` at both levels and held low in `func`.
 The layer RC table is fitted to the sign-off's extraction (`make
 layer-rc-fit`, which can fit crowding factors), its crowding factors are
@@ -231,11 +255,14 @@ doc/flow.rst.
 
 Open: the two correlation targets above stand in `signoff/pending`, so
 `make signoff` ends in error and the block is not signed off by the
-project's own definition. The hold buffers exceed release 1.2's bounds at
-both levels (bank 907 against 906, top 1,049 against 932), the input ports
-keep hold buffers, the hold margins at FF are the repair's own, and the
-top's closure is sensitive to small changes of the bank's views. The sign-off's deck checks a sample of
-the windows of each level.
+project's own definition. The handshake outputs follow a reset pin in the
+cycle in which it falls only when it falls within 38.3 ps (L2 outputs) or
+68.0 ps (core outputs) of the clock edge; a reset driven like a core input
+misses that promise by a cycle. The bank's hold buffers exceed release 1.2's
+bound by one (907 against 906), the input ports keep hold buffers, the hold
+margins at FF are the repair's own, and the top's closure is sensitive to
+small changes of the bank's views and of its own constraints. The
+sign-off's deck checks a sample of the windows of each level.
 
 The RTL and the testbench are frozen at release 1.0; the testbench is
 locked. It passes all 12 runs, reaches 100% of the lines at both levels and
@@ -244,7 +271,7 @@ mutant of both draws at both levels but one of the bank's, which is proved
 equivalent. CI runs these checks, the bank flow through global placement
 with its layout check, the equivalence of the placed bank netlist with its
 RTL, the early constraint checks and the own checks' broken cases, in
-15.0 minutes on a clean clone of commit 4099475, the release commit; the
+15.8 minutes on a clean clone of commit 38664e5, the release commit; the
 commits after it change documents only. The protocol models
 (`make model`, outside CI) were not run again for this release.
 
